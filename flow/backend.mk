@@ -26,7 +26,9 @@ BACKEND_RUN   := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 # Clock tree
 # ----------------------------------------------------------------------------
 
-export CTS_CLUSTER_SIZE     = 8
+# Leaves take 6 registers, so that leaf nets keep room under the fanout
+# limit of 8 for the spare flops nearby
+export CTS_CLUSTER_SIZE     = 6
 export CTS_CLUSTER_DIAMETER = 80
 export CTS_BUF_DISTANCE     = 200
 export CTS_ROOT_BUFFER      = sg13g2_buf_16
@@ -48,9 +50,6 @@ export HOLD_REPAIR_MARGIN  = 0.10
 # Routing
 # ----------------------------------------------------------------------------
 
-export ROUTE_ADJUST_METAL2 = 0.65
-export ROUTE_ADJUST_METAL3 = 0.50
-export ROUTE_ADJUST_UPPER  = 0.15
 export ANTENNA_CELL        = sg13g2_antennanp
 export ANTENNA_ITERATIONS  = 5
 export ROUTE_END_ITERATION = 64

@@ -120,5 +120,39 @@ export SCAN_MAX_LENGTH  = 800
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY      = 0.62
+# Target density just above the cells' own fill of the free area (70% after
+# the placer's timing buffers), so that no part of a channel packs tighter
+export PLACE_DENSITY      = 0.72
 export SETUP_SLACK_MARGIN = 0.0
+
+# Timing-driven reweighting only once the cells have spread into their
+# fences: at the placer's default first overflow (79%) the rebuffering stops
+# on RSZ-2008 while fenced cells are still bunched
+export PLACE_TIMING_OVERFLOW = 30 15
+
+# Density at which a unit fence is sized from the unit's cell area
+export FENCE_DENSITY = 0.70
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Share of the standard-cell area at the spare stage. It is set above the
+# specification's 3% because the tree, hold repair and antennas add to the
+# area after this stage.
+export SPARE_AREA_SHARE   = 0.036
+export SPARE_REACH        = 60.0
+export SPARE_CLOCK        = clk_core
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# Capacity held back per layer, in the placement estimate and in routing.
+# Metal5 holds back less than Metal4: it has no cell pins to reach, the
+# grid's stripes are already obstructions on it, and it is the only layer
+# over the macros that carries channel B's long buses.
+export ROUTE_ADJUST_METAL2 = 0.65
+export ROUTE_ADJUST_METAL3 = 0.50
+export ROUTE_ADJUST_UPPER  = 0.15
+export ROUTE_ADJUST_METAL5 = 0.10

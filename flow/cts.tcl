@@ -228,15 +228,15 @@ set buffer_count 0
 
 # Put a buffer at a point between a load pin and whatever drives it, and
 # return the buffer's input iterm
-proc buffer_before {iterm point {master ""}} {
+proc buffer_before {iterm point {master ""} {kind trunk}} {
   if {$master eq ""} {
     set master $::trunk_buffer
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set name clkbuf_trunk_[incr ::buffer_count]
+  incr ::buffer_count
   insert_buffer -buffer_cell $master -load_pins [iterm_pin $iterm] \
     -location [list [expr {double([lindex $point 0]) / $dbu}] [expr {double([lindex $point 1]) / $dbu}]] \
-    -buffer_name $name -net_name clknet_trunk_$::buffer_count
+    -buffer_name clkbuf_${kind}_$::buffer_count -net_name clknet_${kind}_$::buffer_count
   set driver [[$iterm getNet] getFirstOutput]
   return [[$driver getInst] findITerm A]
 }
@@ -376,6 +376,17 @@ foreach inst [$block getInsts] {
 
 set core_net [[$block findBTerm clk_core] getNet]
 set sample_net [[$block findBTerm clk_sample] getNet]
+
+# Spare flops stand alone on their grid, and each would stretch a leaf net
+# of the tree. They come off the clock here and join the tree once it is
+# built. The spare cell script names them spare_N_*.
+set spare_clock_pins {}
+foreach iterm [net_loads $core_net] {
+  if {[regexp {^spare_[0-9]+_} [[$iterm getInst] getName]]} {
+    lappend spare_clock_pins $iterm
+    $iterm disconnect
+  }
+}
 
 set gates {}
 foreach iterm [net_loads $core_net] {
@@ -603,7 +614,7 @@ estimate_parasitics -placement
 set sram_buffers {}
 foreach iterm $sram_clock_pins {
   set pin_point [into_regions {*}[box_centre [$iterm getBBox]]]
-  lappend sram_buffers [buffer_before $iterm $pin_point $::env(CTS_LEAF_BUFFER)]
+  lappend sram_buffers [buffer_before $iterm $pin_point $::env(CTS_LEAF_BUFFER) sram]
 }
 estimate_parasitics -placement
 
@@ -619,6 +630,50 @@ foreach iterm $sram_clock_pins input $sram_buffers {
   }
   puts [format "SRAM clock %s tapped on %s" [$iterm getName] [$net getName]]
 }
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+
+# Each spare flop joins the nearest leaf net with room in its own free
+# region, or else in a region that touches it, so that no leaf wire has to
+# cross a macro row. There it sees the arrival of the registers around it.
+# The leaves hold fewer registers than the fanout limit, so that most leaf
+# nets have room.
+set leaf_loads {}
+foreach net [clock_tree_nets clk_core 0] {
+  foreach load [net_loads $net] {
+    if {[[$load getMTerm] getName] eq "CLK" && ![is_gate [$load getInst]]} {
+      lassign [box_centre [[$load getInst] getBBox]] x y
+      lappend leaf_loads [list $net $x $y [region_of $x $y]]
+    }
+  }
+}
+foreach iterm $spare_clock_pins {
+  lassign [box_centre [[$iterm getInst] getBBox]] x y
+  set region [region_of $x $y]
+  set best ""
+  foreach allowed {same touching} {
+    set best_distance 1e18
+    foreach entry $leaf_loads {
+      lassign $entry net load_x load_y load_region
+      if {$allowed eq "same" && $load_region != $region} continue
+      if {$allowed eq "touching" && $load_region != $region && ![llength [crossing $region $load_region]]} continue
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$distance < $best_distance && [load_count $net] < 8} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} break
+  }
+  if {$best eq ""} {
+    error "no leaf net with room near [$iterm getName]"
+  }
+  connect_pin [get_nets [$best getName]] [iterm_pin $iterm]
+}
+puts "[llength $spare_clock_pins] spare flops joined leaf nets"
 estimate_parasitics -placement
 detailed_placement
 
@@ -643,11 +698,14 @@ estimate_parasitics -placement
 # Trunk rule
 # ----------------------------------------------------------------------------
 
-# Nets that feed only tree buffers and clock gates make up the trunks
+# The trunks run from each port to its hub, and on from the hub and from
+# each clock gate to the region roots. The trees inside the regions keep
+# the default rule, to leave the channels their tracks.
 create_ndr -name clock_trunk -width {*2} -spacing {*2}
 set trunks 0
 foreach net [clock_tree_nets] {
-  if {[is_trunk_net $net]} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [regexp {(^|/)clkbuf_(trunk|hub|fork)_} [[$driver getInst] getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunks
   }

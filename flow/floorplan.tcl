@@ -142,24 +142,45 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # ----------------------------------------------------------------------------
 
 set macro_height 336.46
+set wide         784.48
+set narrow       416.64
 set core_lx $margin_x
 set core_ly $margin_y
 set core_ux [expr {$margin_x + $core_width}]
 set core_uy [expr {$margin_y + $core_height}]
 set channel  [expr {($core_height - 3.0 * $macro_height) / 2.0}]
 set halo     $::env(MACRO_HALO)
+set gap      $::env(MACRO_GAP)
+
+# The middle row splits the two channel heights so that both sides fill to
+# the same density: channel A and the free west end of the top row take the
+# IFFT and txout, channel B and the free east end of the bottom row take
+# sched and the precoder. The mapper has the middle row's opening.
+set area_a [expr {[dict get $cell_area u_ifft] + [dict get $cell_area u_txout]}]
+set area_b [expr {[dict get $cell_area u_sched] + [dict get $cell_area u_precoder]}]
+set free_a [expr {($core_width - 2.0 * $wide - $gap - $halo) * $macro_height}]
+set free_b [expr {($core_width - 2.0 * $wide - $narrow - 2.0 * $gap - $halo) * $macro_height}]
+set both   [expr {2.0 * $channel}]
+set channel_b [expr {($area_b * ($core_width * ($both - 2.0 * $halo) + $free_a)
+                      + $area_a * (2.0 * $halo * $core_width - $free_b))
+                     / ($core_width * ($area_a + $area_b))}]
+set channel_b [expr {round($channel_b / $row_height) * $row_height}]
+set channel_a [expr {$both - $channel_b}]
 
 set bottom_row_top [expr {$core_ly + $macro_height}]
-set middle_row_y   [expr {$bottom_row_top + $channel}]
+set middle_row_y   [expr {$bottom_row_top + $channel_b}]
 set middle_row_top [expr {$middle_row_y + $macro_height}]
 set top_row_y      [expr {$core_uy - $macro_height}]
 
-if {$channel < 120.0} {
-  error "floorplan: channels of [format %.1f $channel] um leave no room for the logic"
+if {min($channel_a, $channel_b) < 120.0} {
+  error "floorplan: channels of [format "%.1f and %.1f" $channel_a $channel_b] um leave no room for the logic"
 }
-if {$core_width - 2.0 * 784.48 - 2.0 * $halo < 300.0} {
+if {$core_width - 2.0 * $wide - 2.0 * $halo < 300.0} {
   error "floorplan: a core [format %.1f $core_width] um wide leaves the middle row no opening"
 }
+
+# The macro stage reads the split from the database
+odb::dbDoubleProperty_create $block channel_b_height $channel_b
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -218,7 +239,8 @@ puts $report ""
 puts $report [format "%-26s %.1f" "macro area um2" $macro_area]
 puts $report [format "%-26s %.2f x %.2f" "die um" $die_width $die_height]
 puts $report [format "%-26s %.2f x %.2f" "core um" $core_width $core_height]
-puts $report [format "%-26s %.2f" "channel um" $channel]
+puts $report [format "%-26s %.2f" "channel A um" $channel_a]
+puts $report [format "%-26s %.2f" "channel B um" $channel_b]
 puts $report [format "%-26s %.2f" "utilization percent" [expr {100.0 * $std_area / ($core_area - $macro_area)}]]
 close $report
 

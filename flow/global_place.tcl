@@ -1,11 +1,185 @@
 # ============================================================================
 # global_place.tcl
-# Timing-driven global placement
+# Fenced timing-driven global placement
 # ============================================================================
 
 source [file join $::env(FLOW_DIR) common.tcl]
 
 read_flow_constraints
+
+set dbu  [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set core [$block getCoreArea]
+
+# ----------------------------------------------------------------------------
+# Macros by role
+# ----------------------------------------------------------------------------
+
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^(u_prec_buf[0-2]|u_ifft_buf[0-2]|u_twiddle)[./]} [$inst getName] -> role]} {
+    dict set macros $role $inst
+  }
+}
+if {[dict size $macros] != 7} {
+  error "global_place: found [dict size $macros] of the seven SRAMs"
+}
+
+proc macro_box {role} {
+  return [[dict get $::macros $role] getBBox]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM read registers
+# ----------------------------------------------------------------------------
+
+# Each SRAM output feeds one register, whose path has little more than a
+# nanosecond beside the macro's clock-to-output. The registers are put in
+# the two rows beyond the halo of the pin edge, each under its own pin and
+# alternating between the rows, and held there while the rest is placed.
+proc pin_rows {macro} {
+  global block halo
+  set box [$macro getBBox]
+  set faces_down [expr {[$macro getOrient] eq "R0"}]
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+      continue
+    }
+    if {$faces_down && [$row_box yMax] <= [$box yMin] - $halo} {
+      lappend rows [list [expr {[$box yMin] - [$row_box yMax]}] $row]
+    } elseif {!$faces_down && [$row_box yMin] >= [$box yMax] + $halo} {
+      lappend rows [list [expr {[$row_box yMin] - [$box yMax]}] $row]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set nearest [list [lindex $rows 0]]
+  foreach entry $rows {
+    if {[lindex $entry 0] > [lindex $nearest 0 0]} {
+      lappend nearest $entry
+      break
+    }
+  }
+  if {[llength $nearest] != 2} {
+    error "global_place: no two rows beside the pins of [$macro getName]"
+  }
+  return $nearest
+}
+
+set anchored {}
+dict for {role macro} $macros {
+  set pins {}
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    set pin_name [[$iterm getMTerm] getName]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+      error "global_place: [$macro getName] $pin_name does not feed one register"
+    }
+    set register [[lindex $loads 0] getInst]
+    lassign [$iterm getAvgXY] found x y
+    lappend pins [list $x $register]
+  }
+
+  set rows [pin_rows $macro]
+  set row_ends {}
+  foreach entry $rows {
+    lappend row_ends [[[lindex $entry 1] getBBox] xMin]
+  }
+  set index 0
+  foreach pin [lsort -integer -index 0 $pins] {
+    lassign $pin x register
+    set slot [expr {$index % 2}]
+    set row [lindex $rows $slot 1]
+    set row_box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set width [[$register getMaster] getWidth]
+    set left [expr {$x - $width / 2}]
+    set left [expr {[$row_box xMin] + round(double($left - [$row_box xMin]) / $site) * $site}]
+    set left [expr {max($left, [lindex $row_ends $slot])}]
+    set left [expr {min($left, [$row_box xMax] - $width)}]
+    lset row_ends $slot [expr {$left + $width}]
+    $register setOrient [$row getOrient]
+    $register setLocation $left [$row_box yMin]
+    $register setPlacementStatus FIRM
+    lappend anchored $register
+    incr index
+  }
+}
+puts "global_place: [llength $anchored] SRAM read registers held at their pins"
+
+# ----------------------------------------------------------------------------
+# Unit fences
+# ----------------------------------------------------------------------------
+
+# Fences hold the mapper to the middle opening and txout to the east end of
+# channel A beside the front end. The IFFT then takes the rest of channel A
+# and the free west end of the top row, and sched and the precoder share
+# channel B. The placer keeps every other cell out of a fence, so a channel
+# fence stops a few rows short of the macros' pin edges, where the buffer
+# muxes and ties of the macros sit. The fences are removed after placement.
+#
+# sched is not fenced: held to the west end of channel B, its descriptor
+# bits to the mapper all climbed through the west corner of the lower mouth
+# and overflowed it. A fence on the IFFT over the same ground as it takes
+# unfenced stretched its own pipeline paths by a nanosecond.
+set strip [expr {round(3 * 3.78 * $dbu)}]
+
+set opening_lx [expr {[[macro_box u_prec_buf2] xMax] + $halo}]
+set opening_ux [expr {[[macro_box u_ifft_buf2] xMin] - $halo}]
+set middle_ly  [[macro_box u_prec_buf2] yMin]
+set middle_uy  [[macro_box u_prec_buf2] yMax]
+set channel_a_ly [expr {$middle_uy + $halo + $strip}]
+set channel_a_uy [expr {[[macro_box u_ifft_buf0] yMin] - $halo - $strip}]
+
+proc unit_area {unit} {
+  global block
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match $unit/* [$inst getName]]} {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return $area
+}
+
+proc fence_length {unit height} {
+  return [expr {round([unit_area $unit] / ($::env(FENCE_DENSITY) * $height))}]
+}
+
+set txout_lx [expr {max([$core xMax] - [fence_length u_txout [expr {$channel_a_uy - $channel_a_ly}]], $opening_lx)}]
+
+set fences [list \
+  u_mapper [list $opening_lx $middle_ly    $opening_ux  $middle_uy] \
+  u_txout  [list $txout_lx   $channel_a_ly [$core xMax] $channel_a_uy]]
+
+foreach {unit boxes} $fences {
+  set region [odb::dbRegion_create $block ${unit}_fence]
+  foreach {lx ly ux uy} $boxes {
+    odb::dbBox_create $region $lx $ly $ux $uy
+    puts [format "global_place: %s fenced to (%.1f %.1f) (%.1f %.1f)" $unit \
+      [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}] [expr {$ux / double($dbu)}] [expr {$uy / double($dbu)}]]
+  }
+  set group [odb::dbGroup_create $region $unit]
+  foreach inst [$block getInsts] {
+    if {[string match $unit/* [$inst getName]] && ![$inst isFixed]} {
+      $group addInst $inst
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
 
 # Light layer adjustments only: the placer reads them too, and heavier ones
 # inflate the cells until the channels overflow
@@ -15,8 +189,17 @@ global_placement \
   -timing_driven \
   -routability_driven \
   -density $::env(PLACE_DENSITY) \
-  -pad_left 1 \
-  -pad_right 1
+  -timing_driven_net_reweight_overflow $::env(PLACE_TIMING_OVERFLOW)
+
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+foreach register $anchored {
+  $register setPlacementStatus PLACED
+}
 
 estimate_parasitics -placement
 report_worst_slack -max > [report_file global_place.txt]

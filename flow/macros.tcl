@@ -44,9 +44,12 @@ set halo         $::env(MACRO_HALO)
 set wide         784.48
 set narrow       416.64
 set macro_height 336.46
-set channel      [expr {($core_uy - $core_ly - 3.0 * $macro_height) / 2.0}]
+set split        [odb::dbDoubleProperty_find $block channel_b_height]
+if {$split eq "NULL"} {
+  error "macros: the floorplan left no channel split"
+}
 set bottom_y     $core_ly
-set middle_y     [expr {$core_ly + $macro_height + $channel}]
+set middle_y     [expr {$core_ly + $macro_height + [$split getValue]}]
 set top_y        [expr {$core_uy - $macro_height}]
 
 # Every macro faces its pins (all on its lower edge) to the channel whose
@@ -81,8 +84,9 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # ----------------------------------------------------------------------------
 
 # The two channels meet only through the free middle of the middle row,
-# where the mapping pass crosses. Soft blockages at both mouths of that
-# opening hold the cell density there to a half, to leave them to wires.
+# where the mapping pass crosses. Partial blockages at both mouths of that
+# opening hold the cell density there to a half in global placement, and
+# the legalizer then keeps the strips clear, which leaves them to wires.
 set mouth 20.0
 set opening_lx [expr {$core_lx + $wide + $halo}]
 set opening_ux [expr {$core_ux - $wide - $halo}]

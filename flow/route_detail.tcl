@@ -24,11 +24,10 @@ proc violation_count {report} {
 # Detailed route
 # ----------------------------------------------------------------------------
 
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set violations [stage_file drc.rpt]
 set route_options [list \
   -output_drc $violations \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(ROUTE_END_ITERATION) \
   -verbose 1]
 

@@ -29,7 +29,8 @@ proc set_route_adjustments {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
   set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
-  set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST_UPPER)
+  set_global_routing_layer_adjustment Metal4 $::env(ROUTE_ADJUST_UPPER)
+  set_global_routing_layer_adjustment Metal5 $::env(ROUTE_ADJUST_METAL5)
 }
 
 # Constraints after the tree: the port budgets then count from the mean
@@ -78,18 +79,6 @@ proc clock_tree_nets {{ports {clk_core clk_sample}} {through_gates 1}} {
     }
   }
   return [dict keys $found]
-}
-
-# Every load of a trunk net is a tree buffer or a clock gate
-proc is_trunk_net {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set name [[[$iterm getInst] getMaster] getName]
-    if {![string match sg13g2_buf_* $name] && ![string match sg13g2_*lgcp_* $name]} {
-      return 0
-    }
-  }
-  return 1
 }
 
 proc load_count {net} {

@@ -1,0 +1,420 @@
+# ============================================================================
+# spare_cells.tcl
+# Ties by position and spare cell groups
+# ============================================================================
+
+source [file join $::env(FLOW_DIR) common.tcl]
+
+set dbu  [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set core [$block getCoreArea]
+
+# ----------------------------------------------------------------------------
+# Ties by place
+# ----------------------------------------------------------------------------
+
+# The floorplan shares ties out in order of name, which suits the macros'
+# pins but scatters the loads of a tie among the cells. Ties that serve
+# cells only are dealt again by position, eight to a tie in tiles of 40 um.
+# Those on a macro or a port keep their loads.
+set tile [expr {40.0 * $dbu}]
+foreach {cell pin label} {sg13g2_tielo L_LO tie_low sg13g2_tiehi L_HI tie_high} {
+  set master [[ord::get_db] findMaster $cell]
+  set tiles [dict create]
+  foreach tie [$block getInsts] {
+    if {[$tie getMaster] ne $master} {
+      continue
+    }
+    set net [[$tie findITerm $pin] getNet]
+    set loads {}
+    set on_macro 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        set on_macro [expr {$on_macro || [[[$iterm getInst] getMaster] isBlock]}]
+      }
+    }
+    if {$on_macro || [llength [$net getBTerms]] > 0 || [llength $loads] == 0} {
+      continue
+    }
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      dict lappend tiles [format "%05d %05d" [expr {int($y / $tile)}] [expr {int($x / $tile)}]] [list $x $y $iterm]
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+
+  set serial 0
+  foreach key [lsort [dict keys $tiles]] {
+    set loads [lsort -integer -index 0 [dict get $tiles $key]]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+      set group [lrange $loads $first [expr {$first + 7}]]
+      incr serial
+      set tie [odb::dbInst_create $block $master "${label}_local_$serial"]
+      set net [odb::dbNet_create $block "${label}_local_net_$serial"]
+      [$tie findITerm $pin] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load x y iterm
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $tie setPlacementStatus PLACED
+    }
+  }
+  puts "spare_cells: $serial $cell cells dealt by position"
+}
+
+# ----------------------------------------------------------------------------
+# Group contents
+# ----------------------------------------------------------------------------
+
+# Role, cell and the row of the group's pair of rows that the cell takes
+set contents {
+  flop  sg13g2_sdfrbpq_1 0
+  nand  sg13g2_nand2_1   1
+  nor   sg13g2_nor2_1    1
+  inv0  sg13g2_inv_1     1
+  inv1  sg13g2_inv_1     1
+  mux   sg13g2_mux2_1    1
+  tie   sg13g2_tielo     1
+  diode sg13g2_antennanp 1
+}
+
+set group_area 0.0
+foreach {role cell row} $contents {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "spare_cells: no cell $cell"
+  }
+  dict set masters $role $master
+  set group_area [expr {$group_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+
+# ----------------------------------------------------------------------------
+# Group count
+# ----------------------------------------------------------------------------
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+}
+set wanted [expr {int(ceil($::env(SPARE_AREA_SHARE) * $cell_area / $group_area))}]
+
+# ----------------------------------------------------------------------------
+# Free areas
+# ----------------------------------------------------------------------------
+
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^(u_prec_buf[0-2]|u_ifft_buf[0-2]|u_twiddle)[./]} [$inst getName] -> role]} {
+    dict set macros $role [$inst getBBox]
+  }
+}
+if {[dict size $macros] != 7} {
+  error "spare_cells: found [dict size $macros] of the seven SRAMs"
+}
+proc edge {role side} {
+  return [[dict get $::macros $role] $side]
+}
+
+# Both channels, the free west end of the top row, the middle opening and
+# the free east end of the bottom row, each short of the halos
+set areas [list \
+  channel_b [$core xMin] [expr {[edge u_prec_buf0 yMax] + $halo}] [$core xMax] [expr {[edge u_prec_buf2 yMin] - $halo}] \
+  channel_a [$core xMin] [expr {[edge u_ifft_buf2 yMax] + $halo}] [$core xMax] [expr {[edge u_ifft_buf0 yMin] - $halo}] \
+  top_west  [$core xMin] [expr {[edge u_ifft_buf0 yMin] - $halo}] [expr {[edge u_ifft_buf0 xMin] - $halo}] [$core yMax] \
+  opening   [expr {[edge u_prec_buf2 xMax] + $halo}] [expr {[edge u_prec_buf2 yMin] - $halo}] \
+            [expr {[edge u_ifft_buf2 xMin] - $halo}] [expr {[edge u_prec_buf2 yMax] + $halo}] \
+  east_end  [expr {[edge u_twiddle xMax] + $halo}] [$core yMin] [$core xMax] [expr {[edge u_twiddle yMax] + $halo}]]
+
+# ----------------------------------------------------------------------------
+# Staggered rows of groups
+# ----------------------------------------------------------------------------
+
+# Groups stand in rows along each area, every other row shifted by half the
+# pitch, and the rows that are not shifted reach both ends of the area. For
+# a pitch p and a reach r the rows may lie up to a = sqrt(r^2 - p^2/4) from
+# an edge and up to a + sqrt(a^2 + p^2/4) apart. The reach is taken 15%
+# short of the limit, since legalization moves the cells of a group by a
+# few microns. The pitch is the widest that gives the groups their share of
+# the area.
+set reach [expr {0.85 * $::env(SPARE_REACH) * $dbu}]
+
+proc lattice {pitch} {
+  global areas reach
+  set edge_gap [expr {sqrt($reach * $reach - $pitch * $pitch / 4.0)}]
+  set row_gap  [expr {$edge_gap + sqrt($edge_gap * $edge_gap + $pitch * $pitch / 4.0)}]
+  set points {}
+  foreach {name lx ly ux uy} $areas {
+    set height [expr {$uy - $ly}]
+    set width  [expr {$ux - $lx}]
+    if {$height <= 2.0 * $edge_gap} {
+      set rows 1
+    } else {
+      set rows [expr {int(ceil(($height - 2.0 * $edge_gap) / $row_gap)) + 1}]
+    }
+    set columns [expr {max(1, int(ceil($width / $pitch)))}]
+    set step_x [expr {$width / double($columns)}]
+    for {set row 0} {$row < $rows} {incr row} {
+      if {$rows == 1} {
+        set y [expr {$ly + $height / 2.0}]
+      } else {
+        set y [expr {$ly + $edge_gap + $row * ($height - 2.0 * $edge_gap) / ($rows - 1)}]
+      }
+      set shift [expr {$row % 2 == 0 ? 0.5 : 0.0}]
+      for {set column 0} {$column + $shift <= $columns} {incr column} {
+        set x [expr {min(round($lx + ($column + $shift) * $step_x), $ux - 1)}]
+        lappend points [list $name $x [expr {round($y)}]]
+      }
+    }
+  }
+  return $points
+}
+
+set pitch [expr {int(1.9 * $reach)}]
+set step  [expr {round(1.0 * $dbu)}]
+while {[llength [set points [lattice $pitch]]] < $wanted} {
+  incr pitch -$step
+}
+
+# ----------------------------------------------------------------------------
+# Nets the spare flops join
+# ----------------------------------------------------------------------------
+
+# Each spare flop takes its reset and scan enable from the nearest working
+# register on the core reset and on scan_en, so both stay local leaves; the
+# clock joins clk_core, where the tree builder gives it a leaf of its own
+# neighbours.
+proc tree_nets {root} {
+  set nets [dict create]
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    dict set nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && ![dict exists $nets [$output getName]]} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+foreach {role name} [list reset core_rst_n enable scan_en clock $::env(SPARE_CLOCK)] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "spare_cells: no net $name"
+  }
+  dict set roots $role $net
+}
+set reset_nets  [tree_nets [dict get $roots reset]]
+set enable_nets [tree_nets [dict get $roots enable]]
+
+set bucket [expr {100.0 * $dbu}]
+set donors [dict create]
+foreach inst [$block getInsts] {
+  set reset  [$inst findITerm RESET_B]
+  set enable [$inst findITerm SCE]
+  if {$reset eq "NULL" || $enable eq "NULL" || [$reset getNet] eq "NULL" || [$enable getNet] eq "NULL"} {
+    continue
+  }
+  if {![dict exists $reset_nets [[$reset getNet] getName]] || ![dict exists $enable_nets [[$enable getNet] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend donors "[expr {int($x / $bucket)}] [expr {int($y / $bucket)}]" [list $x $y [$reset getNet] [$enable getNet]]
+}
+
+proc nearest_donor {x y} {
+  global donors bucket
+  set column [expr {int($x / $bucket)}]
+  set line   [expr {int($y / $bucket)}]
+  set best {}
+  set best_distance 1e30
+  for {set ring 0} {$ring < 30 && ($best eq "" || ($ring - 1) * $bucket < $best_distance)} {incr ring} {
+    for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
+      for {set j [expr {$line - $ring}]} {$j <= $line + $ring} {incr j} {
+        if {max(abs($i - $column), abs($j - $line)) != $ring || ![dict exists $donors "$i $j"]} {
+          continue
+        }
+        foreach donor [dict get $donors "$i $j"] {
+          set distance [expr {abs([lindex $donor 0] - $x) + abs([lindex $donor 1] - $y)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $donor
+          }
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "spare_cells: no register on the core reset near ($x $y)"
+  }
+  return $best
+}
+
+# ----------------------------------------------------------------------------
+# Rows under a group
+# ----------------------------------------------------------------------------
+
+# The row segment across y nearest to x, within 20 um, since the row cuts
+# at the halos fall off the site grid
+proc row_at {x y} {
+  set best "NULL"
+  set best_distance [expr {20.0 * $::dbu}]
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    set distance [expr {max([$box xMin] - $x, $x - [$box xMax] + 1, 0)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $row
+    }
+  }
+  return $best
+}
+
+proc place_cell {inst row x} {
+  set box  [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set x [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}]
+  set x [expr {min(max($x, [$box xMin]), [$box xMax] - [[$inst getMaster] getWidth])}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+
+# The legalizer keeps cells out of the mouth blockages altogether, so a
+# group that would stand on one is moved to the nearer side of it
+proc clear_of_blockages {x y} {
+  set span [expr {round(2 * 3.78 * $::dbu)}]
+  foreach blockage [$::block getBlockages] {
+    set box [$blockage getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y + $span < [$box yMin] || $y > [$box yMax]} {
+      continue
+    }
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - $span - 1}]
+    } else {
+      set y [expr {[$box yMax] + 1}]
+    }
+  }
+  return $y
+}
+
+set serial 0
+set spare_area 0.0
+foreach point $points {
+  lassign $point name x y
+  set y [clear_of_blockages $x $y]
+  set lower [row_at $x $y]
+  if {$lower eq "NULL"} {
+    error "spare_cells: no row under ($x $y) in $name"
+  }
+  set upper [row_at $x [expr {[[$lower getBBox] yMax] + 1}]]
+  if {$upper eq "NULL"} {
+    set upper $lower
+    set lower [row_at $x [expr {[[$upper getBBox] yMin] - 1}]]
+  }
+  if {$lower eq "NULL"} {
+    error "spare_cells: no pair of rows at ($x $y) in $name"
+  }
+
+  set prefix "spare_${serial}"
+  set cells [dict create]
+  foreach {role cell row} $contents {
+    dict set cells $role [odb::dbInst_create $block [dict get $masters $role] "${prefix}_$role"]
+  }
+
+  # Flop on one row, gates side by side on the other, centred on the point
+  set flop [dict get $cells flop]
+  place_cell $flop $lower [expr {$x - [[$flop getMaster] getWidth] / 2}]
+  set width 0
+  foreach {role cell row} $contents {
+    if {$row == 1} {
+      incr width [[dict get $masters $role] getWidth]
+    }
+  }
+  set left [expr {$x - $width / 2}]
+  foreach {role cell row} $contents {
+    if {$row == 1} {
+      place_cell [dict get $cells $role] $upper $left
+      incr left [[dict get $masters $role] getWidth]
+    }
+  }
+
+  # Inputs held low by the group's tie, eight loads at most; the MUX2 data
+  # inputs take the inverters' outputs, so no input floats
+  set low [odb::dbNet_create $block "${prefix}_low"]
+  [[dict get $cells tie] findITerm L_LO] connect $low
+  foreach {role pin} {nand A nand B nor A nor B inv0 A inv1 A mux S flop D} {
+    [[dict get $cells $role] findITerm $pin] connect $low
+  }
+  foreach {inverter pin} {inv0 A0 inv1 A1} {
+    set net [odb::dbNet_create $block "${prefix}_${inverter}"]
+    [[dict get $cells $inverter] findITerm Y] connect $net
+    [[dict get $cells mux] findITerm $pin] connect $net
+    $net setDoNotTouch 1
+  }
+  $low setDoNotTouch 1
+
+  lassign [nearest_donor $x $y] donor_x donor_y reset enable
+  [$flop findITerm CLK] connect [dict get $roots clock]
+  [$flop findITerm RESET_B] connect $reset
+  [$flop findITerm SCE] connect $enable
+
+  # The flop stays free: a dont_touch register stops the tree builder
+  dict for {role inst} $cells {
+    if {$role ne "flop"} {
+      $inst setDoNotTouch 1
+    }
+  }
+  set spare_area [expr {$spare_area + $group_area}]
+  incr serial
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+set report [open [report_file spare_cells.txt] w]
+puts $report [format "%-30s %d" "groups" $serial]
+puts $report [format "%-30s %.1f" "group area um2" $group_area]
+puts $report [format "%-30s %.1f" "spare area um2" $spare_area]
+puts $report [format "%-30s %.2f" "share of cell area percent" [expr {100.0 * $spare_area / $cell_area}]]
+puts $report [format "%-30s %.1f" "pitch um" [expr {$pitch / double($dbu)}]]
+foreach {name lx ly ux uy} $areas {
+  set count 0
+  foreach point $points {
+    if {[lindex $point 0] eq $name} {
+      incr count
+    }
+  }
+  puts $report [format "%-30s %d" "groups in $name" $count]
+}
+close $report
+
+write_stage
