@@ -15,7 +15,7 @@ RTL_FILES    := rtl/ulmod_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
                 $(sort $(wildcard rtl/mapper/*.sv)) $(sort $(wildcard rtl/ifft/*.sv)) \
                 $(sort $(wildcard rtl/txout/*.sv)) rtl/ulmod.sv
 
-.PHONY: help lint cases bench mutants coverage function early check-floorplan ci signoff units clean
+.PHONY: help lint cases bench mutants coverage function early check-floorplan feed-points ci signoff units clean
 
 help:
 	@echo "make lint | cases | bench | mutants | coverage | synth | floorplan | place | early | check-floorplan | ci | signoff"
@@ -78,6 +78,10 @@ early: place
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
 check-floorplan: check_floorplan
+
+# IR-drop feed points of the sign-off configuration, from the grid
+feed-points: $(FLOW_BUILD)/2_4_grid.odb
+	FEED_DB=$< FEED_OUT=signoff/ulmod.power.toml openroad -no_init -no_splash -exit scripts/feed_points.tcl
 
 ci: lint units function place flow-gates early check-floorplan flow-gates-test check-tests
 

@@ -20,7 +20,10 @@ BACKEND_INPUT ?= $(FLOW_BUILD)/placed.odb
 FINAL_DIR     := $(FLOW_BUILD)/final
 BACKEND_HASH  := $(FLOW_BUILD)/hash
 BACKEND_LOGS  := $(FLOW_BUILD)/logs
-BACKEND_RUN   := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+# The back end runs on more threads than placement. Each count is fixed,
+# since a run repeats exactly only at the same count.
+BACKEND_CORES ?= 8
+BACKEND_RUN   := openroad -no_init -no_splash -threads $(BACKEND_CORES) -exit
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -83,7 +86,7 @@ endef
 
 BACKEND_COMMON   = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route_report.tcl $(FLOW_DIR)/config.mk \
                    $(BACKEND_DIR)/backend.mk $(wildcard $(ULMOD_ROOT)/constraints/*.sdc)
-BACKEND_SETTINGS = NUM_CORES=$(NUM_CORES) IFFT_LANES=$(IFFT_LANES)
+BACKEND_SETTINGS = BACKEND_CORES=$(BACKEND_CORES) IFFT_LANES=$(IFFT_LANES)
 
 # Stage name, script, input and output. The output is written under a
 # temporary name, so that a stage that stops leaves nothing to reuse.

@@ -149,10 +149,12 @@ export SPARE_CLOCK        = clk_core
 # ----------------------------------------------------------------------------
 
 # Capacity held back per layer, in the placement estimate and in routing.
-# Metal5 holds back less than Metal4: it has no cell pins to reach, the
-# grid's stripes are already obstructions on it, and it is the only layer
-# over the macros that carries channel B's long buses.
-export ROUTE_ADJUST_METAL2 = 0.65
-export ROUTE_ADJUST_METAL3 = 0.50
-export ROUTE_ADJUST_UPPER  = 0.15
+# After the clock tree, holding back 0.65, 0.50 and 0.15 left 91 overflow
+# on Metal3 and Metal5 in channel B's west end, with Metal4 at 31% use;
+# these values route it with none and leave Metal2 and Metal3 below 63%.
+# Metal5 has no cell pins to reach and carries the long buses over the
+# macros.
+export ROUTE_ADJUST_METAL2 = 0.50
+export ROUTE_ADJUST_METAL3 = 0.40
+export ROUTE_ADJUST_UPPER  = 0.10
 export ROUTE_ADJUST_METAL5 = 0.10

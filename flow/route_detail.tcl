@@ -48,10 +48,10 @@ figure antenna_nets [check_antennas]
 wire_figures
 cell_figures
 
+# Violations the router leaves stay in the database for sign-off's routing
+# check to count, so that the rest of the layout can still be judged
 if {[dict get $::stage_figures router_violations] > 0} {
-  write_figures
-  write_db [file rootname [file rootname $::env(STAGE_OUTPUT)]]_violations.odb
-  error "[dict get $::stage_figures router_violations] violations remain after detailed route, see $violations"
+  puts "route_detail: [dict get $::stage_figures router_violations] violations remain, see $violations"
 }
 
 # Extraction drops the router's patches, so the database is written first

@@ -3,7 +3,7 @@
 # Sign-off configuration of the flat level ulmod
 # =============================================================================
 
-include = "signoff/ulmod.limits.toml"
+include = ["signoff/ulmod.limits.toml", "signoff/ulmod.power.toml"]
 design  = "design.json"
 patience = 4
 
