@@ -229,11 +229,13 @@ standard-cell area over the core area less the macro footprints, and it is
 1.724 = 2.856 mm2, which at 1.5:1 is about 2,070 x 1,380 um. The outline is
 fixed from the synthesized area at RTL freeze and recorded in ``runs/``.
 
-The macros stand in three rows of 336.5 um, which leave two horizontal
-channels of about (1,380 - 3 x 336.5) / 2 = 185 um. Channel A, the upper one,
-holds the IFFT and txout. Channel B, the lower one, holds the parser and the
-precoder. Each macro faces its pins to the channel whose logic uses it. The
-rows are given in the following table.
+The macros stand in three rows of 336.46 um. At freeze the core is
+2,289.60 x 1,519.56 um, and the two horizontal channels share the remaining
+510.18 um in proportion to the cell area of their units, 275.94 um for
+channel B and 234.24 um for channel A. Channel A, the upper one, holds the
+IFFT and txout. Channel B, the lower one, holds the parser and the precoder.
+Each macro faces its pins to the channel whose logic uses it. The rows are
+given in the following table.
 
 =======================  ===============  =============================  ==========================
 Row                      West             Centre                         East
@@ -257,19 +259,30 @@ stripes, and the block's supply pins are its TopMetal1 stripes. Metal5
 stripes also cross the SRAM supply pins on Metal4. Nothing is drawn on
 TopMetal2, which belongs to the chip. Static IR drop is judged with feed
 points where the chip's TopMetal2 straps cross the TopMetal1 stripes, and is
-held within 3% per rail.
+held within 3% per rail. The chip's straps are taken to run east to west,
+151.2 um apart, the first half a pitch above the core's lower edge, which
+gives 310 feed points on each rail.
 
 Each clock enters at the west edge and runs on a buffered trunk with a
 double-width, double-spacing rule to the centre of its registers. Insertion
 delay is aimed at 2.2 ns at the slow corner, within the 2.7 ns that the
 neighbours are built to, with skew within 0.6 ns. Leaf clusters hold at most
-8 sinks because of the kit's fanout limit.
+8 sinks because of the kit's fanout limit. The tree builder is given
+clusters of 6, so that a leaf keeps room for the spare flops around it.
 
 Spare cells are placed after global placement so that no standard-cell site
 is more than 60 um from a group. A group holds one scan flop on the core
 clock tree and a scan chain, a NAND2, a NOR2, two inverters, a MUX2, a tie
-cell and an antenna diode (about 120 um2). About 150 groups are needed, some
-18,000 um2, which is within 3% of the standard-cell area.
+cell and an antenna diode (about 120 um2). Groups stand in staggered
+rows, four in channel B, three in channel A and five in each of the free
+areas, spaced for a reach of 51 um. At the spare stage 331 groups hold
+3.6% of the standard-cell area. The margin over 3% is for the cells that
+the tree and repair add, since the share is measured on the final layout.
+
+During global placement the mapper is fenced to the middle opening and
+txout to the east end of channel A, and every SRAM read register is held in
+the two rows beside its macro's pins. The fences and holds are removed
+before repair and detailed placement.
 
 8. Scan
 =======
