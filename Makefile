@@ -85,8 +85,18 @@ feed-points: $(FLOW_BUILD)/2_4_grid.odb
 
 ci: lint units function place flow-gates early check-floorplan flow-gates-test check-tests
 
-signoff:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+# The whole layout from the sources, the sign-off command on it, and the
+# project's own checks on the same layout. The checks run even when the
+# command fails, and the target fails if either does.
+SIGNOFF_OUT := $(BUILD)/signoff/ulmod
+
+signoff: final
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory checks \
+	  CLOCK_SPEF_SLOW=$(abspath $(SIGNOFF_OUT)/parasitics/slow.spef) \
+	  CLOCK_SPEF_FAST=$(abspath $(SIGNOFF_OUT)/parasitics/fast.spef) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

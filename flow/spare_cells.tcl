@@ -326,6 +326,7 @@ proc clear_of_blockages {x y} {
 
 set serial 0
 set spare_area 0.0
+set untouched {}
 foreach point $points {
   lassign $point name x y
   set y [clear_of_blockages $x $y]
@@ -385,16 +386,22 @@ foreach point $points {
   [$flop findITerm RESET_B] connect $reset
   [$flop findITerm SCE] connect $enable
 
-  # The flop stays free: a dont_touch register stops the tree builder
   dict for {role inst} $cells {
     if {$role ne "flop"} {
-      $inst setDoNotTouch 1
+      lappend untouched $inst
     }
   }
   set spare_area [expr {$spare_area + $group_area}]
   incr serial
 }
+
+# global_connect passes over dont_touch cells, so the supplies are joined
+# first. The flops stay free, since a dont_touch register stops the tree
+# builder.
 global_connect
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
 
 # ----------------------------------------------------------------------------
 # Report
