@@ -77,8 +77,21 @@ stop_on_overflow $congestion
 repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS)
 check_placement -verbose
 reroute_moved_cells $congestion
-check_antennas -report_file [stage_file antennas.txt]
 stop_on_overflow $congestion
+
+# The diodes' cells push neighbours aside, and their nets are rerouted. One
+# such net, g_pb[2].wdata[42], came back 0.48 pF long and left -0.79 ns at
+# u_prec_buf2's A_DIN[42], so the repairs run once more on the new routes.
+estimate_parasitics -global_routing
+repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -match_cell_footprint
+repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) -match_cell_footprint
+reroute_moved_cells $congestion
+stop_on_overflow $congestion
+
+# New buffers bring short nets, which the detailed route's rounds repair
+# should they break the antenna rule
+check_antennas -report_file [stage_file antennas.txt]
 
 # ----------------------------------------------------------------------------
 # Figures
