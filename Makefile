@@ -91,6 +91,8 @@ ci: lint units function place flow-gates early check-floorplan flow-gates-test c
 SIGNOFF_OUT := $(BUILD)/signoff/ulmod
 
 signoff: final
+	FEED_DB=$(FINAL_DIR)/ulmod.odb FEED_OUT=$(FINAL_DIR)/ulmod.power.toml \
+	  openroad -no_init -no_splash -exit scripts/feed_points.tcl
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory checks \

@@ -268,7 +268,8 @@ double-width, double-spacing rule to the centre of its registers. Insertion
 delay is aimed at 2.2 ns at the slow corner, within the 2.7 ns that the
 neighbours are built to, with skew within 0.6 ns. Leaf clusters hold at most
 8 sinks because of the kit's fanout limit. The tree builder is given
-clusters of 6, so that a leaf keeps room for the spare flops around it.
+clusters of 6, which keeps leaf wires short and leaves room on the tree
+nets for the SRAM clock taps. The spare flops join the tree as sinks.
 
 Spare cells are placed after global placement so that no standard-cell site
 is more than 60 um from a group. A group holds one scan flop on the core

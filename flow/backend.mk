@@ -29,8 +29,8 @@ BACKEND_RUN   := openroad -no_init -no_splash -threads $(BACKEND_CORES) -exit
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Leaves take 6 registers, so that leaf nets keep room under the fanout
-# limit of 8 for the spare flops nearby
+# Leaves take 6 sinks, which keeps leaf wires short and leaves room under
+# the fanout limit of 8 for the SRAM clock taps
 export CTS_CLUSTER_SIZE     = 6
 export CTS_CLUSTER_DIAMETER = 80
 export CTS_BUF_DISTANCE     = 200
@@ -48,6 +48,10 @@ export SRAM_CLOCK_LEAD = 0.30
 
 export SETUP_REPAIR_MARGIN = 0.10
 export HOLD_REPAIR_MARGIN  = 0.10
+
+# Margins of the repair on the routed layout's extracted parasitics
+export ECO_SETUP_MARGIN = 0.02
+export ECO_HOLD_MARGIN  = 0.03
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -105,7 +109,8 @@ endef
 $(eval $(call backend_stage,4_cts,cts.tcl,$(BACKEND_INPUT),$(FLOW_BUILD)/4_cts.odb))
 $(eval $(call backend_stage,5_1_grt,route_global.tcl,$(FLOW_BUILD)/4_cts.odb,$(FLOW_BUILD)/5_1_grt.odb))
 $(eval $(call backend_stage,5_2_route,route_detail.tcl,$(FLOW_BUILD)/5_1_grt.odb,$(FLOW_BUILD)/5_2_route.odb))
-$(eval $(call backend_stage,6_1_fill,finish_fill.tcl,$(FLOW_BUILD)/5_2_route.odb,$(FLOW_BUILD)/6_1_fill.odb))
+$(eval $(call backend_stage,5_3_eco,route_eco.tcl,$(FLOW_BUILD)/5_2_route.odb,$(FLOW_BUILD)/5_3_eco.odb))
+$(eval $(call backend_stage,6_1_fill,finish_fill.tcl,$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_BUILD)/6_1_fill.odb))
 $(eval $(call backend_stage,6_2_final,finish_final.tcl,$(FLOW_BUILD)/6_1_fill.odb,$(FINAL_DIR)/ulmod.odb))
 
 # The final stage also writes the DEF, netlist and pictures beside the

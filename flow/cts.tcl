@@ -377,16 +377,11 @@ foreach inst [$block getInsts] {
 set core_net [[$block findBTerm clk_core] getNet]
 set sample_net [[$block findBTerm clk_sample] getNet]
 
-# Spare flops stand alone on their grid, and each would stretch a leaf net
-# of the tree. They come off the clock here and join the tree once it is
-# built. The spare cell script names them spare_N_*.
-set spare_clock_pins {}
-foreach iterm [net_loads $core_net] {
-  if {[regexp {^spare_[0-9]+_} [[$iterm getInst] getName]]} {
-    lappend spare_clock_pins $iterm
-    $iterm disconnect
-  }
-}
+# Spare flops stay on clk_core and join its region trees, so that the tree
+# builder gives the lone ones leaf buffers of their own and balances them.
+# Joined to the nearest leaf after the tree, groups in the IFFT's part of
+# the top row, where every leaf nearby is gated, hung on leaves up to 850 um
+# away (0.32 ns of slew at the typical corner).
 
 set gates {}
 foreach iterm [net_loads $core_net] {
@@ -632,49 +627,6 @@ foreach iterm $sram_clock_pins input $sram_buffers {
 }
 estimate_parasitics -placement
 
-# ----------------------------------------------------------------------------
-# Spare flops
-# ----------------------------------------------------------------------------
-
-# Each spare flop joins the nearest leaf net with room in its own free
-# region, or else in a region that touches it, so that no leaf wire has to
-# cross a macro row. There it sees the arrival of the registers around it.
-# The leaves hold fewer registers than the fanout limit, so that most leaf
-# nets have room.
-set leaf_loads {}
-foreach net [clock_tree_nets clk_core 0] {
-  foreach load [net_loads $net] {
-    if {[[$load getMTerm] getName] eq "CLK" && ![is_gate [$load getInst]]} {
-      lassign [box_centre [[$load getInst] getBBox]] x y
-      lappend leaf_loads [list $net $x $y [region_of $x $y]]
-    }
-  }
-}
-foreach iterm $spare_clock_pins {
-  lassign [box_centre [[$iterm getInst] getBBox]] x y
-  set region [region_of $x $y]
-  set best ""
-  foreach allowed {same touching} {
-    set best_distance 1e18
-    foreach entry $leaf_loads {
-      lassign $entry net load_x load_y load_region
-      if {$allowed eq "same" && $load_region != $region} continue
-      if {$allowed eq "touching" && $load_region != $region && ![llength [crossing $region $load_region]]} continue
-      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-      if {$distance < $best_distance && [load_count $net] < 8} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    if {$best ne ""} break
-  }
-  if {$best eq ""} {
-    error "no leaf net with room near [$iterm getName]"
-  }
-  connect_pin [get_nets [$best getName]] [iterm_pin $iterm]
-}
-puts "[llength $spare_clock_pins] spare flops joined leaf nets"
-estimate_parasitics -placement
 detailed_placement
 
 # Port budgets count from the mean arrival of the finished tree

@@ -30,7 +30,6 @@ write_spef [file join $final_dir ulmod.spef]
 timing_figures
 clock_figures
 cell_figures
-wire_figures
 write_figures
 
 # ----------------------------------------------------------------------------

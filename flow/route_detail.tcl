@@ -10,16 +10,6 @@ if {![grt::have_routes]} {
   error "$::env(STAGE_INPUT) holds no global route"
 }
 
-proc violation_count {report} {
-  if {![file exists $report]} {
-    error "the router wrote no report to $report"
-  }
-  set channel [open $report]
-  set count [llength [regexp -all -inline {violation type:} [read $channel]]]
-  close $channel
-  return $count
-}
-
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
@@ -41,11 +31,14 @@ while {[check_antennas] && $rounds < $::env(ANTENNA_ITERATIONS)} {
   incr rounds
 }
 figure antenna_rounds $rounds
-check_antennas -report_file [stage_file antennas.txt]
 
+# The routed database is written before anything else can stop the stage.
+# Extraction drops the router's patches, so it comes after.
+write_stage
+
+check_antennas -report_file [stage_file antennas.txt]
 figure router_violations [violation_count $violations]
 figure antenna_nets [check_antennas]
-wire_figures
 cell_figures
 
 # Violations the router leaves stay in the database for sign-off's routing
@@ -53,9 +46,6 @@ cell_figures
 if {[dict get $::stage_figures router_violations] > 0} {
   puts "route_detail: [dict get $::stage_figures router_violations] violations remain, see $violations"
 }
-
-# Extraction drops the router's patches, so the database is written first
-write_stage
 
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics

@@ -38,11 +38,19 @@ proc stop_on_overflow {report} {
   error "global route overflow of [dict get $::stage_figures overflow] on [dict get $::stage_figures overflow_edges] edges, see $report"
 }
 
+# The incremental route has no rounds of its own against congestion: on
+# the spare-flop tree it left 10 edges over by one in channel B after
+# repair. Such a result is routed again whole.
 proc reroute_moved_cells {report} {
   global_route -start_incremental
   detailed_placement
   file delete -force $report
   global_route -end_incremental -allow_congestion -congestion_report_file $report
+  if {[overflow_figures $report] > 0} {
+    puts "route_global: incremental route overflows, routing again whole"
+    file delete -force $report
+    global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $report -verbose
+  }
 }
 
 # ----------------------------------------------------------------------------

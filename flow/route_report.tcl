@@ -200,17 +200,15 @@ proc cell_figures {} {
   figure utilization_pct [format %.2f [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
 }
 
-proc wire_figures {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set length 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    incr length [$wire getLength]
+# Markers in the detailed router's report
+proc violation_count {report} {
+  if {![file exists $report]} {
+    error "the router wrote no report to $report"
   }
-  figure wire_length_um [format %.0f [expr {double($length) / $dbu}]]
+  set channel [open $report]
+  set count [llength [regexp -all -inline {violation type:} [read $channel]]]
+  close $channel
+  return $count
 }
 
 # ----------------------------------------------------------------------------

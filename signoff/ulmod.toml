@@ -35,6 +35,15 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
 # -----------------------------------------------------------------------------
+# Generated files
+# -----------------------------------------------------------------------------
+
+# The feed points, written again from the final layout's stripes
+[[rebuilt]]
+committed = "signoff/ulmod.power.toml"
+built     = "build/ulmod/final/ulmod.power.toml"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 

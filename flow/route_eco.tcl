@@ -1,0 +1,118 @@
+# ============================================================================
+# route_eco.tcl
+# Timing repair on the routed database by incremental ECO
+# ============================================================================
+
+source [file join $::env(FLOW_DIR) common.tcl]
+source [file join $::env(FLOW_DIR) route_report.tcl]
+
+proc extracted_timing {} {
+  read_built_constraints -placement
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
+
+proc worst_slacks {} {
+  set slacks {}
+  foreach corner {slow fast} {
+    set scene [lindex [sta::find_scenes $corner] 0]
+    lappend slacks [sta::worst_slack_scene $scene max] [sta::worst_slack_scene $scene min]
+  }
+  return $slacks
+}
+
+# Location and master of every instance, to find what the repair touched
+proc instance_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  return $state
+}
+
+# ----------------------------------------------------------------------------
+# Timing on the routed layout
+# ----------------------------------------------------------------------------
+
+extracted_timing
+set before [worst_slacks]
+puts [format "route_eco: before, setup %s / %s ns, hold %s / %s ns (slow / fast)" \
+  {*}[lmap value [list [lindex $before 0] [lindex $before 2] [lindex $before 1] [lindex $before 3]] {sta::format_time $value 3}]]
+figure eco_wns_before_ns [sta::format_time [tcl::mathfunc::min [lindex $before 0] [lindex $before 2]] 3]
+figure eco_hold_before_ns [sta::format_time [tcl::mathfunc::min [lindex $before 1] [lindex $before 3]] 3]
+
+set needed 0
+foreach slack $before {
+  if {$slack < 0.0} {
+    set needed 1
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Cells the repair adds, resizes or moves lose their nets' wires, which
+# the incremental global route and the detailed route then lay again. The
+# rest of the routing stays as it is.
+if {$needed} {
+  set state [instance_state]
+  global_route -start_incremental
+
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint
+  detailed_placement
+  global_connect
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    if {[dict exists $state $name] && [dict get $state $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  figure eco_nets [dict size $touched]
+  puts "route_eco: [dict size $touched] nets to route again"
+
+  global_route -end_incremental -congestion_report_file [stage_file congestion.rpt]
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  detailed_route -output_drc [stage_file drc.rpt] -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(ANTENNA_ITERATIONS)} {
+    repair_antennas $::env(ANTENNA_CELL)
+    detailed_route -output_drc [stage_file drc.rpt] -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+    incr rounds
+  }
+  figure eco_antenna_rounds $rounds
+  figure router_violations [violation_count [stage_file drc.rpt]]
+} else {
+  figure eco_nets 0
+}
+
+# Extraction drops the router's patches, so the database is written first
+write_stage
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+if {$needed} {
+  extracted_timing
+}
+timing_figures
+clock_figures
+cell_figures
+figure antenna_nets [check_antennas]
+write_figures
