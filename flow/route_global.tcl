@@ -9,9 +9,13 @@ source [file join $::env(FLOW_DIR) route_report.tcl]
 read_built_constraints -placement
 set_route_adjustments
 
-# The router lists every overflowed edge of its grid, and writes no list
-# when there is none
-proc overflow_figures {report} {
+# Overflow is the router's own verdict: without -allow_congestion it stops
+# with an error when its layer assignment ends over capacity. Its list of
+# congested edges can still hold two-dimensional edges over by one that the
+# extra rounds and the layer assignment resolved (10 such in channel B on
+# the spare-flop tree, with a final table of no overflow on any layer), so
+# the list is kept and counted but does not decide.
+proc listed_edges {report} {
   set overflow 0
   set edges 0
   if {[file exists $report]} {
@@ -22,35 +26,47 @@ proc overflow_figures {report} {
     }
     close $channel
   }
-  figure overflow $overflow
-  figure overflow_edges $edges
-  return $overflow
+  return [list $overflow $edges]
 }
 
-# A run that ends with overflow keeps its database and a map of the
-# congestion for diagnosis, and stops the flow
-proc stop_on_overflow {report} {
-  if {[overflow_figures $report] == 0} return
+# A whole route that the router ends over capacity keeps its database and
+# a map of the congestion for diagnosis, and stops the flow
+proc route_whole {report} {
+  file delete -force $report
+  set failed [catch {
+    global_route -congestion_iterations 30 -congestion_report_file $report -verbose
+  } message]
+  lassign [listed_edges $report] overflow edges
+  figure listed_overflow $overflow
+  figure listed_overflow_edges $edges
+  if {!$failed} {
+    figure overflow 0
+    return
+  }
+  figure overflow $overflow
   cell_figures
   write_figures
   write_db [file rootname [file rootname $::env(STAGE_OUTPUT)]]_overflow.odb
   stage_picture $::env(STAGE_NAME)_congestion {{{Heat Maps/Routing Congestion} true}}
-  error "global route overflow of [dict get $::stage_figures overflow] on [dict get $::stage_figures overflow_edges] edges, see $report"
+  error "global route ends over capacity ($message), $overflow overflow on $edges listed edges, see $report"
 }
 
-# The incremental route has no rounds of its own against congestion: on
-# the spare-flop tree it left 10 edges over by one in channel B after
-# repair. Such a result is routed again whole.
+# Cells that repair moves or adds are routed incrementally. That route has
+# no rounds of its own against congestion, so a result that the router
+# ends over capacity is routed again whole.
 proc reroute_moved_cells {report} {
   global_route -start_incremental
   detailed_placement
   file delete -force $report
-  global_route -end_incremental -allow_congestion -congestion_report_file $report
-  if {[overflow_figures $report] > 0} {
-    puts "route_global: incremental route overflows, routing again whole"
-    file delete -force $report
-    global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $report -verbose
+  if {[catch {global_route -end_incremental -congestion_report_file $report} message]} {
+    puts "route_global: incremental route ends over capacity ($message), routing again whole"
+    route_whole $report
+    return
   }
+  lassign [listed_edges $report] overflow edges
+  figure listed_overflow $overflow
+  figure listed_overflow_edges $edges
+  figure overflow 0
 }
 
 # ----------------------------------------------------------------------------
@@ -61,8 +77,7 @@ set congestion [stage_file congestion.rpt]
 file delete -force $congestion
 
 pin_access
-global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $congestion -verbose
-stop_on_overflow $congestion
+route_whole $congestion
 
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -76,7 +91,6 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -match_cell_footprint
 repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) -match_cell_footprint
 reroute_moved_cells $congestion
-stop_on_overflow $congestion
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -85,7 +99,6 @@ stop_on_overflow $congestion
 repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS)
 check_placement -verbose
 reroute_moved_cells $congestion
-stop_on_overflow $congestion
 
 # The diodes' cells push neighbours aside, and their nets are rerouted. One
 # such net, g_pb[2].wdata[42], came back 0.48 pF long and left -0.79 ns at
@@ -95,7 +108,6 @@ repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -match_cell_footprint
 repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) -match_cell_footprint
 reroute_moved_cells $congestion
-stop_on_overflow $congestion
 
 # New buffers bring short nets, which the detailed route's rounds repair
 # should they break the antenna rule
