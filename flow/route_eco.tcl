@@ -59,6 +59,10 @@ if {$needed} {
   set state [instance_state]
   global_route -start_incremental
 
+  # The few nets of an ECO may pass through a congested edge; the detailed
+  # route decides
+  grt::set_allow_congestion 1
+
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint
   detailed_placement
@@ -85,7 +89,7 @@ if {$needed} {
   figure eco_nets [dict size $touched]
   puts "route_eco: [dict size $touched] nets to route again"
 
-  global_route -end_incremental -congestion_report_file [stage_file congestion.rpt]
+  global_route -end_incremental -allow_congestion -congestion_report_file [stage_file congestion.rpt]
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route -output_drc [stage_file drc.rpt] -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 

@@ -29,6 +29,14 @@ proc listed_edges {report} {
   return [list $overflow $edges]
 }
 
+# Each route call sets whether the router may end over capacity, and the
+# repairs' own reroutes of the nets they change inherit the last setting.
+# Those reroutes may pass through congestion, since the next route after
+# them is judged.
+proc allow_repair_congestion {} {
+  grt::set_allow_congestion 1
+}
+
 # A whole route that the router ends over capacity keeps its database and
 # a map of the congestion for diagnosis, and stops the flow
 proc route_whole {report} {
@@ -41,6 +49,7 @@ proc route_whole {report} {
   figure listed_overflow_edges $edges
   if {!$failed} {
     figure overflow 0
+    allow_repair_congestion
     return
   }
   figure overflow $overflow
@@ -67,6 +76,7 @@ proc reroute_moved_cells {report} {
   figure listed_overflow $overflow
   figure listed_overflow_edges $edges
   figure overflow 0
+  allow_repair_congestion
 }
 
 # ----------------------------------------------------------------------------
