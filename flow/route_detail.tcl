@@ -26,7 +26,7 @@ detailed_route {*}$route_options
 # Each antenna round reroutes the nets that got a diode
 set rounds 0
 while {[check_antennas] && $rounds < $::env(ANTENNA_ITERATIONS)} {
-  repair_antennas $::env(ANTENNA_CELL)
+  repair_antennas $::env(ANTENNA_CELL) -allow_congestion
   detailed_route {*}$route_options
   incr rounds
 }

@@ -95,7 +95,7 @@ if {$needed} {
 
   set rounds 0
   while {[check_antennas] && $rounds < $::env(ANTENNA_ITERATIONS)} {
-    repair_antennas $::env(ANTENNA_CELL)
+    repair_antennas $::env(ANTENNA_CELL) -allow_congestion
     detailed_route -output_drc [stage_file drc.rpt] -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
     incr rounds
   }

@@ -106,7 +106,8 @@ reroute_moved_cells $congestion
 # Antennas
 # ----------------------------------------------------------------------------
 
-repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS)
+# The diodes' reroutes, like the repairs', may pass through congestion
+repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -allow_congestion
 check_placement -verbose
 reroute_moved_cells $congestion
 
