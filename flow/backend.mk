@@ -57,6 +57,15 @@ export ECO_HOLD_MARGIN  = 0.03
 # Routing
 # ----------------------------------------------------------------------------
 
+# Capacity the route stages hold back per layer. The placement was judged
+# with 0.50, 0.40 and 0.10; after the tree, repair and the antenna diodes,
+# 15 edges at the west corner of the lower mouth ended over capacity with
+# those, so Metal2 and Metal3 hold back less here.
+export GRT_ADJUST_METAL2 = 0.40
+export GRT_ADJUST_METAL3 = 0.30
+export GRT_ADJUST_METAL4 = 0.10
+export GRT_ADJUST_METAL5 = 0.10
+
 export ANTENNA_CELL        = sg13g2_antennanp
 export ANTENNA_ITERATIONS  = 5
 export ROUTE_END_ITERATION = 64

@@ -38,7 +38,8 @@ proc allow_repair_congestion {} {
 }
 
 # A whole route that the router ends over capacity keeps its database and
-# a map of the congestion for diagnosis, and stops the flow
+# a map of the congestion for diagnosis. The stage goes on, since a later
+# reroute may clear it, and the last route's figure is the stage's.
 proc route_whole {report} {
   file delete -force $report
   set failed [catch {
@@ -47,17 +48,20 @@ proc route_whole {report} {
   lassign [listed_edges $report] overflow edges
   figure listed_overflow $overflow
   figure listed_overflow_edges $edges
+  allow_repair_congestion
   if {!$failed} {
     figure overflow 0
-    allow_repair_congestion
     return
   }
   figure overflow $overflow
-  cell_figures
-  write_figures
+  puts "route_global: route ends over capacity ($message), $overflow overflow on $edges listed edges"
+
+  # A route the router ends in error keeps no guides, so it is run again
+  # with congestion allowed for the stages after it
+  file delete -force $report
+  global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $report
   write_db [file rootname [file rootname $::env(STAGE_OUTPUT)]]_overflow.odb
   stage_picture $::env(STAGE_NAME)_congestion {{{Heat Maps/Routing Congestion} true}}
-  error "global route ends over capacity ($message), $overflow overflow on $edges listed edges, see $report"
 }
 
 # Cells that repair moves or adds are routed incrementally. That route has
@@ -134,5 +138,9 @@ clock_figures
 cell_figures
 report_wire_length -global_route -summary -file [stage_file wire_length.txt]
 write_figures
+
+if {[dict get $::stage_figures overflow] > 0} {
+  puts "route_global: [dict get $::stage_figures overflow] overflow remains before detailed routing"
+}
 
 write_stage

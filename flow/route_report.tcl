@@ -27,10 +27,10 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 proc set_route_adjustments {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
-  set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
-  set_global_routing_layer_adjustment Metal4 $::env(ROUTE_ADJUST_UPPER)
-  set_global_routing_layer_adjustment Metal5 $::env(ROUTE_ADJUST_METAL5)
+  set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+  set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+  set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_METAL4)
+  set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_METAL5)
 }
 
 # Constraints after the tree: the port budgets then count from the mean
