@@ -88,13 +88,14 @@ ci: lint units function place flow-gates early check-floorplan flow-gates-test c
 # The whole layout from the sources, the sign-off command on it, and the
 # project's own checks on the same layout. The checks run even when the
 # command fails, and the target fails if either does.
-SIGNOFF_OUT := $(BUILD)/signoff/ulmod
+SIGNOFF_OUT   := $(BUILD)/signoff/ulmod
+SIGNOFF_FLAGS ?=
 
 signoff: final
 	FEED_DB=$(FINAL_DIR)/ulmod.odb FEED_OUT=$(FINAL_DIR)/ulmod.power.toml \
 	  openroad -no_init -no_splash -exit scripts/feed_points.tcl
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks \
 	  CLOCK_SPEF_SLOW=$(abspath $(SIGNOFF_OUT)/parasitics/slow.spef) \
 	  CLOCK_SPEF_FAST=$(abspath $(SIGNOFF_OUT)/parasitics/fast.spef) || status=1; \

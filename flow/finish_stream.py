@@ -55,5 +55,8 @@ if vias == 0:
 if errors:
     sys.exit(1)
 
-stream.write(out_file)
+# The output goes to a temporary name, whose suffix tells KLayout nothing
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+stream.write(out_file, save_options)
 print(f"Wrote {out_file} with {stream.cells()} cells")
