@@ -12,6 +12,25 @@ set final_dir [file dirname $::env(STAGE_OUTPUT)]
 # Views
 # ----------------------------------------------------------------------------
 
+# Verilog keeps nets and instances in one name space. The spare stage
+# named each inverter's output net after the inverter (662 nets), which
+# stopped every netlist reader, so such a net takes a suffix here.
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $instance_names $name]} {
+    if {![$net rename ${name}_net]} {
+      error "finish_final: could not rename net $name"
+    }
+    incr renamed
+  }
+}
+figure renamed_nets $renamed
+
 # Extraction drops the router's patches, so every view is written first
 global_connect
 write_stage
