@@ -6,10 +6,19 @@
 source [file join $::env(FLOW_DIR) common.tcl]
 source [file join $::env(FLOW_DIR) route_report.tcl]
 
+# extract_parasitics alone leaves the timer on its estimates: the routed
+# parasitics count only once they are read back from the SPEF. Read so,
+# the routed layout of 890f141 missed setup by 1.36 ns where the estimate
+# had shown +0.18 ns.
 proc extracted_timing {} {
   read_built_constraints -placement
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [stage_file extracted.spef]
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc worst_slacks {} {
@@ -41,12 +50,12 @@ puts [format "route_eco: before, setup %s / %s ns, hold %s / %s ns (slow / fast)
 figure eco_wns_before_ns [sta::format_time [tcl::mathfunc::min [lindex $before 0] [lindex $before 2]] 3]
 figure eco_hold_before_ns [sta::format_time [tcl::mathfunc::min [lindex $before 1] [lindex $before 3]] 3]
 
-set needed 0
-foreach slack $before {
-  if {$slack < 0.0} {
-    set needed 1
-  }
-}
+# Sign-off times the slow corner with 12% more wire capacitance than this
+# extraction, and the fast one with 12% less, so the repair aims past zero
+# by a margin for each
+set setup_margin [expr {$::env(ECO_SETUP_MARGIN) + 0.13}]
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+set needed 1
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -63,8 +72,9 @@ if {$needed} {
   # route decides
   grt::set_allow_congestion 1
 
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint
+  repair_design -match_cell_footprint -slew_margin 15 -cap_margin 15
+  repair_timing -setup -setup_margin $setup_margin -match_cell_footprint
+  repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
   detailed_placement
   global_connect
 
@@ -88,8 +98,12 @@ if {$needed} {
   }
   figure eco_nets [dict size $touched]
   puts "route_eco: [dict size $touched] nets to route again"
-
   global_route -end_incremental -allow_congestion -congestion_report_file [stage_file congestion.rpt]
+  if {![dict size $touched]} {
+    set needed 0
+  }
+}
+if {$needed} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route -output_drc [stage_file drc.rpt] -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 
