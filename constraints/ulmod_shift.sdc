@@ -69,3 +69,31 @@ set_output_delay {*}$core_edge   -max 8.0 $core_outputs
 set_output_delay {*}$core_edge   -min 0.0 $core_outputs
 set_output_delay {*}$sample_edge -max 8.0 $sample_outputs
 set_output_delay {*}$sample_edge -min 0.0 $sample_outputs
+
+# ----------------------------------------------------------------------------
+# Output FIFO crossings
+# ----------------------------------------------------------------------------
+
+# The pointers, status flags and words that cross between the two clocks
+# carry no scan data: each chain stays in its own clock. They keep the
+# functional mode's kind of bound, one shift period without a hold check,
+# since in shift their captures are synchronizer first stages and words
+# that the chains do not read. Timed as plain paths, the clk_sample tree's
+# shorter insertion showed as hold misses of up to 0.82 ns into them.
+set fifo {u_txout/u_fifo\.}
+set bit  {\[[0-9]+\]}
+set flop {\$.*}
+
+foreach {from to} [list \
+  "${fifo}wr_gray${bit}${flop}" "${fifo}g_wr_sync${bit}\\.u_wr_sync\\.stage1_q${flop}" \
+  "${fifo}rd_gray${bit}${flop}" "${fifo}g_rd_sync${bit}\\.u_rd_sync\\.stage1_q${flop}" \
+  "${fifo}mem${bit}${bit}${flop}" "${fifo}fe_iq${bit}${flop}" \
+  "${fifo}(read_ready|underrun)${flop}" "${fifo}u_(ready|underrun)_seen\\.stage1_q${flop}"] {
+  set from_cells [get_cells -quiet -regexp $from]
+  set to_cells   [get_cells -quiet -regexp $to]
+  if {[llength $from_cells] == 0 || [llength $to_cells] == 0} {
+    error "ulmod_shift.sdc: no register matches $from or $to"
+  }
+  set_max_delay 40.0 -ignore_clock_latency -from $from_cells -to $to_cells
+  set_false_path -hold -from $from_cells -to $to_cells
+}

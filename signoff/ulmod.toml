@@ -35,6 +35,52 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
 # -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+
+# Each reset port clears its own domain through a two-stage reset
+# synchronizer
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_rst_core.stage1_q", "u_rst_core.stage2_q"]
+reason = "core reset, asserted at once and released through two clk_core stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_sample_n"]
+to     = ["u_rst_sample.stage1_q", "u_rst_sample.stage2_q"]
+reason = "sample reset, asserted at once and released through two clk_sample stages"
+
+# Each reset port is also seen as a level in the other domain, so that a
+# reset of one side alone clears both sides of the output FIFO
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_txout.u_fifo.u_core_seen.stage1_q"]
+reason = "core reset level seen in clk_sample through two stages, for the FIFO read-side clear"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_sample_n"]
+to     = ["u_txout.u_fifo.u_sample_seen.stage1_q"]
+reason = "sample reset level seen in clk_core through two stages, for the FIFO write-side clear"
+
+# Output FIFO pointers and status between clk_core and clk_sample
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_txout.u_fifo.wr_gray", "u_txout.u_fifo.rd_gray", "u_txout.u_fifo.underrun", "u_txout.u_fifo.read_ready"]
+reason = "Gray-coded pointers and single-bit status flags, each through two stages"
+
+# The words are read under the read pointer, and only below the write
+# pointer seen through its synchronizer
+[[crossing]]
+scheme = "qualified"
+from   = ["u_txout.u_fifo.mem"]
+to     = ["u_txout.u_fifo.fe_iq"]
+reason = "FIFO words, read only where the synchronized write pointer shows them written"
+
+# -----------------------------------------------------------------------------
 # Generated files
 # -----------------------------------------------------------------------------
 
