@@ -46,6 +46,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file join $final_dir ulmod.spef]
 
+# The timer counts the extracted parasitics only once they are read back
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $final_dir ulmod.spef]
+}
+
 timing_figures
 clock_figures
 cell_figures

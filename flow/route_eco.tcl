@@ -9,13 +9,26 @@ source [file join $::env(FLOW_DIR) route_report.tcl]
 # extract_parasitics alone leaves the timer on its estimates: the routed
 # parasitics count only once they are read back from the SPEF. Read so,
 # the routed layout of 890f141 missed setup by 1.36 ns where the estimate
-# had shown +0.18 ns.
-proc extracted_timing {} {
-  read_built_constraints -placement
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# had shown +0.18 ns. Extraction also rewrites the router's patches in the
+# database it runs on (16,593 Metal2 minimum-area markers in the written
+# layout, and DRT-1010 on non-orthogonal wires in a later route), so it
+# runs in a session of its own on a written database.
+proc extracted_timing {database} {
   set spef [stage_file extracted.spef]
-  write_spef $spef
+  set script [stage_file extract.tcl]
+  set channel [open $script w]
+  puts $channel "read_db $database"
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+  puts $channel "write_spef $spef"
+  close $channel
+  file delete -force $spef
+  exec openroad -no_init -no_splash -threads 4 -exit $script > [stage_file extract.log] 2>@1
+  if {![file exists $spef]} {
+    error "route_eco: extraction of $database wrote no SPEF"
+  }
+
+  read_built_constraints -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -43,7 +56,7 @@ proc instance_state {} {
 # Timing on the routed layout
 # ----------------------------------------------------------------------------
 
-extracted_timing
+extracted_timing $::env(STAGE_INPUT)
 set before [worst_slacks]
 puts [format "route_eco: before, setup %s / %s ns, hold %s / %s ns (slow / fast)" \
   {*}[lmap value [list [lindex $before 0] [lindex $before 2] [lindex $before 1] [lindex $before 3]] {sta::format_time $value 3}]]
@@ -127,7 +140,7 @@ write_stage
 # ----------------------------------------------------------------------------
 
 if {$needed} {
-  extracted_timing
+  extracted_timing $::env(STAGE_OUTPUT)
 }
 timing_figures
 clock_figures
