@@ -97,8 +97,8 @@ signoff: final
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks \
-	  CLOCK_SPEF_SLOW=$(abspath $(SIGNOFF_OUT)/parasitics/slow.spef) \
-	  CLOCK_SPEF_FAST=$(abspath $(SIGNOFF_OUT)/parasitics/fast.spef) || status=1; \
+	  CLOCK_SPEF_SLOW=$(abspath $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef) \
+	  CLOCK_SPEF_FAST=$(abspath $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef) || status=1; \
 	exit $$status
 
 clean:
