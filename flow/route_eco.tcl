@@ -12,12 +12,19 @@ source [file join $::env(FLOW_DIR) route_report.tcl]
 # had shown +0.18 ns. Extraction also rewrites the router's patches in the
 # database it runs on (16,593 Metal2 minimum-area markers in the written
 # layout, and DRT-1010 on non-orthogonal wires in a later route), so it
-# runs in a session of its own on a written database.
+# runs in a session of its own on a written database. A net that repair
+# left without pins gets an empty connection list in the SPEF, which the
+# timer cannot read, so that session drops such nets first.
 proc extracted_timing {database} {
   set spef [stage_file extracted.spef]
   set script [stage_file extract.tcl]
   set channel [open $script w]
   puts $channel "read_db $database"
+  puts $channel {foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }}
   puts $channel "define_process_corner -ext_model_index 0 X"
   puts $channel "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
   puts $channel "write_spef $spef"
@@ -88,7 +95,23 @@ if {$needed} {
   repair_design -match_cell_footprint -slew_margin 15 -cap_margin 15
   repair_timing -setup -setup_margin $setup_margin -match_cell_footprint
   repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+
+  # Only new and resized cells move in legalization. Left free, the
+  # legalizer moved neighbours and a clock trunk buffer, 1,204 nets lost
+  # their wires, and the rerouted clk_core port net came back as a wire
+  # that extraction wrote without connections.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $state $name]} continue
+    if {[lindex [dict get $state $name] 2] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   global_connect
 
   set touched [dict create]
