@@ -92,9 +92,29 @@ if {$needed} {
   # route decides
   grt::set_allow_congestion 1
 
+  # The clock trunks stay as built. A trunk buffer resized here took the
+  # clk_core port net's wire with it, and the router left that net open at
+  # the die edge under the trunks' double-width rule.
+  set trunk_nets {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    lappend trunk_nets $net
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+  figure eco_trunk_nets_held [llength $trunk_nets]
+
   repair_design -match_cell_footprint -slew_margin 15 -cap_margin 15
   repair_timing -setup -setup_margin $setup_margin -match_cell_footprint
   repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+  foreach net $trunk_nets {
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
 
   # Only new and resized cells move in legalization. Left free, the
   # legalizer moved neighbours and a clock trunk buffer, 1,204 nets lost
@@ -121,7 +141,7 @@ if {$needed} {
     if {[dict exists $state $name] && [dict get $state $name] eq $now} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getNonDefaultRule] eq "NULL"} {
         dict set touched [$net getName] $net
       }
     }
