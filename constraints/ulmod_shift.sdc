@@ -74,26 +74,47 @@ set_output_delay {*}$sample_edge -min 0.0 $sample_outputs
 # Output FIFO crossings
 # ----------------------------------------------------------------------------
 
-# The pointers, status flags and words that cross between the two clocks
-# carry no scan data: each chain stays in its own clock. They keep the
-# functional mode's kind of bound, one shift period without a hold check,
-# since in shift their captures are synchronizer first stages and words
-# that the chains do not read. Timed as plain paths, the clk_sample tree's
-# shorter insertion showed as hold misses of up to 0.82 ns into them.
+# Registers by a regular expression; a name that matches nothing stops the
+# read
+proc shift_registers {expression} {
+  set found [get_cells -quiet -regexp $expression]
+  if {[llength $found] == 0} {
+    error "ulmod_shift.sdc: no register matches $expression"
+  }
+  return $found
+}
+
 set fifo {u_txout/u_fifo\.}
 set bit  {\[[0-9]+\]}
 set flop {\$.*}
 
-foreach {from to} [list \
-  "${fifo}wr_gray${bit}${flop}" "${fifo}g_wr_sync${bit}\\.u_wr_sync\\.stage1_q${flop}" \
-  "${fifo}rd_gray${bit}${flop}" "${fifo}g_rd_sync${bit}\\.u_rd_sync\\.stage1_q${flop}" \
-  "${fifo}mem${bit}${bit}${flop}" "${fifo}fe_iq${bit}${flop}" \
-  "${fifo}(read_ready|underrun)${flop}" "${fifo}u_(ready|underrun)_seen\\.stage1_q${flop}"] {
-  set from_cells [get_cells -quiet -regexp $from]
-  set to_cells   [get_cells -quiet -regexp $to]
-  if {[llength $from_cells] == 0 || [llength $to_cells] == 0} {
-    error "ulmod_shift.sdc: no register matches $from or $to"
-  }
-  set_max_delay 40.0 -ignore_clock_latency -from $from_cells -to $to_cells
-  set_false_path -hold -from $from_cells -to $to_cells
-}
+set write_pointer [shift_registers "${fifo}wr_gray${bit}${flop}"]
+set write_sync    [shift_registers "${fifo}g_wr_sync${bit}\\.u_wr_sync\\.stage1_q${flop}"]
+set read_pointer  [shift_registers "${fifo}rd_gray${bit}${flop}"]
+set read_sync     [shift_registers "${fifo}g_rd_sync${bit}\\.u_rd_sync\\.stage1_q${flop}"]
+set words         [shift_registers "${fifo}mem${bit}${bit}${flop}"]
+set word_capture  [shift_registers "${fifo}fe_iq${bit}${flop}"]
+set status        [shift_registers "${fifo}(read_ready|underrun)${flop}"]
+set status_sync   [shift_registers "${fifo}u_(ready|underrun)_seen\\.stage1_q${flop}"]
+
+# These paths carry no scan data, since each chain stays in its own clock.
+# Timed as plain paths, the clk_sample tree's shorter insertion showed as
+# hold misses of up to 0.82 ns into the synchronizer first stages. Each
+# keeps the functional mode's kind of bound, one shift period without a
+# hold check.
+
+# Gray write pointer into its clk_sample synchronizer
+set_max_delay 40.0 -ignore_clock_latency -from $write_pointer -to $write_sync
+set_false_path -hold -from $write_pointer -to $write_sync
+
+# Gray read pointer into its clk_core synchronizer
+set_max_delay 40.0 -ignore_clock_latency -from $read_pointer -to $read_sync
+set_false_path -hold -from $read_pointer -to $read_sync
+
+# FIFO words into the clk_sample output register, read only behind the pointer
+set_max_delay 40.0 -ignore_clock_latency -from $words -to $word_capture
+set_false_path -hold -from $words -to $word_capture
+
+# Ready and underrun levels into their clk_core synchronizers
+set_max_delay 40.0 -ignore_clock_latency -from $status -to $status_sync
+set_false_path -hold -from $status -to $status_sync
