@@ -94,14 +94,17 @@ if {$needed} {
 
   # The clock trunks stay as built. A trunk buffer resized here took the
   # clk_core port net's wire with it, and the router left that net open at
-  # the die edge under the trunks' double-width rule.
+  # the die edge under the trunks' double-width rule. The trunk buffers are
+  # held; the clock gates are not, since repair must be free to buffer
+  # their enable inputs (RSZ-3006 otherwise).
   set trunk_nets {}
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq "NULL"} continue
     lappend trunk_nets $net
     $net setDoNotTouch 1
-    foreach iterm [$net getITerms] {
-      [$iterm getInst] setDoNotTouch 1
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      [$driver getInst] setDoNotTouch 1
     }
   }
   figure eco_trunk_nets_held [llength $trunk_nets]
@@ -111,8 +114,9 @@ if {$needed} {
   repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
   foreach net $trunk_nets {
     $net setDoNotTouch 0
-    foreach iterm [$net getITerms] {
-      [$iterm getInst] setDoNotTouch 0
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      [$driver getInst] setDoNotTouch 0
     }
   }
 
