@@ -59,3 +59,13 @@ run that decided something is in this folder.
      - not run
      - 1.151 placed
      - cts_ci.rst
+   * - backend_first
+     - b803705 to dc3159e
+     - GDS and whole sign-off
+     - -1.364 (sign-off)
+     - -21.18 (sign-off)
+     - met in func; -0.822 in shift (sign-off)
+     - 0
+     - 5 rules broken (router patches)
+     - 1.214 placed
+     - backend.rst, signoff_routed.rst
