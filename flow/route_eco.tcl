@@ -186,11 +186,34 @@ write_stage
 # Figures
 # ----------------------------------------------------------------------------
 
-if {$needed} {
-  extracted_timing $::env(STAGE_OUTPUT)
+# The detailed router reroutes held nets too. After the ECO's route the
+# clk_core port net came out without connections in extraction, which no
+# timer can read, so such a result is rejected and the stage passes its
+# input on unchanged.
+proc open_nets {spef} {
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  return [regexp -all {\*CONN\s+\*CAP} $text]
 }
-timing_figures
-clock_figures
-cell_figures
-figure antenna_nets [check_antennas]
+
+figure eco_rejected 0
+if {$needed} {
+  if {[catch {extracted_timing $::env(STAGE_OUTPUT)} message]} {
+    set opens [open_nets [stage_file extracted.spef]]
+    puts "route_eco: the routed ECO cannot be timed ($message), $opens nets without connections; rejected"
+    figure eco_rejected 1
+    figure eco_open_nets $opens
+    file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+  }
+}
+
+# A rejected ECO's session no longer matches the database it passes on, so
+# only the figures from before the repair stand for it
+if {![dict get $::stage_figures eco_rejected]} {
+  timing_figures
+  clock_figures
+  cell_figures
+  figure antenna_nets [check_antennas]
+}
 write_figures
