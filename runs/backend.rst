@@ -106,11 +106,30 @@ database in a session of its own, reads the SPEF back for both corners,
 repairs design rules, setup (0.15 ns of margin, for sign-off's 12% more
 wire capacitance at the slow corner) and hold, and routes the touched nets
 again. Read so, the layout had setup -0.654 ns at the slow corner and hold
-+0.052 ns at the fast one, and repair reached +0.165 ns. Three attempts at
-the ECO's routing stopped, each on a cause that is now fixed (1c0de42,
-70390f7 and the two commits after it): extraction in the writing session,
-a legalizer free to move every cell, and a resized trunk buffer whose
-port net the router left open.
++0.052 ns at the fast one. Repair inserted 39 buffers, resized 6 cells and
+reached +0.165 ns, and with the unchanged cells locked only 99 nets were
+routed again.
+
+No ECO result has yet been taken. Each of four attempts stopped or was
+rejected, as the following list gives, and each cause but the last is
+fixed.
+
+* Extraction in the session that then routed rewrote the router's patches
+  (DRT-1010, non-orthogonal wires). Fixed in 1c0de42.
+* With every cell free in legalization, 1,204 nets lost their wires, and
+  the rerouted clk_core port net came out without connections. Fixed in
+  70390f7.
+* Holding every cell on a trunk net stopped repair on RSZ-3006. Fixed in
+  2aff3d7.
+* With the trunk buffers held and no trunk wire destroyed, the detailed
+  router still rerouted the clk_core port net at the die edge, and it again
+  came out of extraction without connections. The ECO stage now rejects
+  such a result and passes its input on (e67a89f). The cause in the router
+  is not found.
+
+The layout that sign-off judged second (runs/signoff_routed.rst, section
+3) is therefore the detailed route of section 1 without an ECO, written
+before any extraction.
 
 4. Not checked here
 ===================

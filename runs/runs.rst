@@ -69,3 +69,13 @@ run that decided something is in this folder.
      - 5 rules broken (router patches)
      - 1.214 placed
      - backend.rst, signoff_routed.rst
+   * - backend_second
+     - e67a89f
+     - GDS and whole sign-off, no ECO taken
+     - -1.364 (sign-off)
+     - -21.18 (sign-off)
+     - met in func; -0.374 in shift (sign-off)
+     - 0
+     - clean
+     - 1.214 placed
+     - backend.rst, signoff_routed.rst

@@ -119,4 +119,80 @@ run.
 3. Second run
 =============
 
-TBD
+``signoff run signoff/ulmod.toml -j 14 --record`` at commit e67a89f, after
+the project's crossing entries and shift-mode bounds, on the detailed route
+of runs/backend.rst without an ECO (the ECO's result was rejected), written
+before any extraction. The tool's summary lines were as follows.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        15 of 15 items passed, 25 s
+   PASS  size         2 of 2 items passed, 27 s
+   PASS  placement    3 of 3 items passed, 27 s
+   PASS  antenna      1 of 1 items passed, 85 s
+   PASS  structure    6 of 6 items passed, 104 s
+   PASS  grid         7 of 7 items passed, 123 s
+   PASS  coverage     3 of 3 items passed, 152 s
+   PASS  equiv        6 of 6 items passed, 157 s
+   PASS  macros       11 of 11 items passed, 168 s
+   PASS  parasitics   3 of 3 items passed, 206 s
+   OPEN  electrical   11 of 19 items passed, 207 s
+   PASS  corners      12 of 12 items passed, 214 s
+   OPEN  slack        37 of 42 items passed, 216 s
+   PASS  exceptions   3 of 3 items passed, 333 s
+   PASS  constrained  19 of 19 items passed, 333 s
+   OPEN  clocks       14 of 16 items passed, 334 s
+   PASS  sdc          21 of 21 items passed, 334 s
+   PASS  mutants      2 of 2 items passed, 506 s
+   PASS  gatesim      22 of 22 items passed, 556 s
+   PASS  power        4 of 4 items passed, 758 s
+   OPEN  rtl          4 of 6 items passed, 908 s
+   OPEN  ir           0 of 2 items passed, 964 s
+   PASS  lvs          11 of 11 items passed, 1016 s
+   FAIL  drc          3 of 4 items passed, 2312 s
+   PASS  goals        1 of 1 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+   figures: bench_cycles_per_sample=3.5 synth_cells=72891 die_area_um2=3.5681e+06
+     core_area_um2=3.4792e+06 cell_area_um2=1.2134e+06 wire_length_um=4.4262e+06
+     power_mw=97.57 period_ns=9.3 setup_slack_ns=-1.3638 hold_slack_ns=-0.37382
+     timed_endpoints=37703 exceptions=22 excepted_endpoints=192 max_delays_ns=49.3
+   SIGNOFF FAIL ulmod (not signed off): 22 passed; failed: crossings, routing,
+     drc, record; open: rtl, ir, slack, clocks, electrical
+
+Routing, DRC (the kit's main and extra rules; density was not checked),
+crossings and record passed their own items and failed only on the pending
+rows that the first run had left; those rows are removed. The rewritten
+router patches of the first run are gone. With them removed, every item
+that fails is on the pending list, so the same layout would give SIGNOFF
+OPEN; that run was not made. runs/signoff.csv is this run's record.
+
+The open items of this run are those of signoff/pending, as the following
+table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Check
+     - Tool's figure
+     - State
+   * - slack
+     - setup -1.364 ns (62 endpoints), recovery -0.556 ns (8), hold in
+       shift -0.374 ns from rst_sample_n into u_sample_seen (1)
+     - No ECO taken (runs/backend.rst, section 3). The shift SDC has no
+       hold exception for the reset ports.
+   * - electrical
+     - 20 pins over slew (3.06 ns), 27 over capacitance (391.6 fF)
+     - Repaired only in the rejected ECO.
+   * - clocks
+     - spare_157_flop/CLK 232 ps at the typical corner
+     - Not changed.
+   * - rtl
+     - 2,588 registers and 231 SRAM inputs not shown equal to the RTL
+     - Not traced further.
+   * - ir
+     - VDD 5.85% (70.1 mV), VSS 6.61% (79.4 mV)
+     - The grid was not changed.

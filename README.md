@@ -38,8 +38,8 @@ of 2289.60 x 1519.56 um (runs/freeze.rst).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 3.5 core cycles per output sample at most | 3.5 | `make bench` (bench run workload) |
-| Core clock, slow corner setup | 9.30 ns | WNS -1.364 ns on the first routed layout (62 endpoints), before the routed-layout ECO | runs/signoff_routed.rst |
-| Hold, every mode and corner | no miss | met in func; -0.822 ns in shift (8 FIFO crossing endpoints) on the first routed layout | runs/signoff_routed.rst |
+| Core clock, slow corner setup | 9.30 ns | WNS -1.364 ns on the routed layout (62 endpoints); the ECO that repairs it is not yet taken | runs/signoff_routed.rst, runs/backend.rst |
+| Hold, every mode and corner | no miss | met in func; -0.374 ns in shift (1 endpoint, from rst_sample_n) | runs/signoff_routed.rst |
 | Global route | no overflow before detailed routing | 0 | runs/backend.rst |
 | Cells | about 33,000 | 68,316 synthesized at freeze, 81,819 routed (IFFT_LANES = 2) | runs/lanes.rst, runs/backend.rst |
 | Starting utilization | 53% | 52.86% at freeze, 69.13% routed | runs/freeze.rst, runs/backend.rst |
@@ -47,9 +47,9 @@ of 2289.60 x 1519.56 um (runs/freeze.rst).
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | `make mutants` |
 | Coverage | 90% lines and branches | 94.7% lines, 90.4% branches | `make coverage` |
 | Insertion delay, skew | 2.7 ns, 0.6 ns | clk_core 2.542 ns max, skew 0.557 ns; clk_sample 1.288 ns, 0.098 ns (slow, sign-off's parasitics) | runs/signoff_routed.rst |
-| Spare cells | 3% of cell area, 60 um reach | 3.38%, 62.1 um; 83 of 331 flops on leaves of their own | runs/signoff_routed.rst |
+| Spare cells | 3% of cell area, 60 um reach | 3.38%, 62.1 um; 83 of 331 flops on leaves of their own (first routed layout) | runs/signoff_routed.rst |
 | Static IR drop | 3% per rail | VDD 5.85%, VSS 6.61% at 97.6 mW | runs/signoff_routed.rst |
-| DRC and LVS | clean | LVS clean; DRC minimum-area markers from rewritten router patches | runs/signoff_routed.rst |
+| Routing, DRC and LVS | clean | routing and LVS clean; DRC clean (main and extra rules, density not checked) | runs/signoff_routed.rst |
 
 ## Tools
 
