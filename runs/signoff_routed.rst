@@ -196,3 +196,8 @@ table gives.
    * - ir
      - VDD 5.85% (70.1 mV), VSS 6.61% (79.4 mV)
      - The grid was not changed.
+
+The project's checks on this layout, with this run's SPEF files, gave the
+same lines as on the first one (section 1): the reset simulation, the scan
+shift, the clock check and the TopMetal2 check pass, and the spare check
+fails on 83 flops with leaves of their own and a site 62.1 um from a group.
