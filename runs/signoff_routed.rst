@@ -63,8 +63,8 @@ table.
    * - routing, drc
      - 16,593 Metal2 minimum-area markers (61,568 in the deck's M2.d), 20
        spacing markers, and M2.a, M2.b, M3.d and M4.d
-     - The ECO stage had extracted the database in its own session before
-       writing it, and extraction rewrites the router's patches.
+     - The ECO stage had extracted the database in the session that then
+       wrote it, and extraction rewrites the router's patches.
    * - crossings
      - 530 crossings without an entry
      - signoff/ulmod.toml listed no crossing.
