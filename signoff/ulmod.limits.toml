@@ -3,7 +3,9 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# planned size is about 33,000 cells; the ceiling is twice that
+# The specification estimates about 33,000 cells as placed. The frozen
+# synthesis at two IFFT lanes has about 73,000, the corrected planned size.
+# The ceiling, 1.5 times this setting, is 99,000 synthesized cells.
 cells = 66000
 
 [limits]
@@ -74,3 +76,11 @@ output_ns = [0.0, 14.6]
 [[goal]]
 figure = "bench_cycles_per_sample"
 max    = 3.5
+
+# Outline fixed at RTL freeze: 2313.60 x 1542.24 um die, 1.5:1, 53% starting
+# utilization of the core less the macro footprints
+
+[[goal]]
+figure = "die_area_um2"
+min    = 3567000
+max    = 3569300
