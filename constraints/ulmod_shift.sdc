@@ -118,3 +118,20 @@ set_false_path -hold -from $words -to $word_capture
 # Ready and underrun levels into their clk_core synchronizers
 set_max_delay 40.0 -ignore_clock_latency -from $status -to $status_sync
 set_false_path -hold -from $status -to $status_sync
+
+# ----------------------------------------------------------------------------
+# Reset levels seen in the other domain
+# ----------------------------------------------------------------------------
+
+set core_seen   [shift_registers "${fifo}u_core_seen\\.stage1_q${flop}"]
+set sample_seen [shift_registers "${fifo}u_sample_seen\\.stage1_q${flop}"]
+
+# Each reset port is also sampled as a level by a two-stage synchronizer of
+# the other clock, as in functional mode. Its input delay names only its own
+# clock, so the other clock's longer tree showed as a hold miss of 0.37 ns
+# into u_sample_seen. The same bound as the functional mode's applies, one
+# shift period without a hold check.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_seen
+set_false_path -hold -from [get_ports rst_core_n] -to $core_seen
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_sample_n] -to $sample_seen
+set_false_path -hold -from [get_ports rst_sample_n] -to $sample_seen
