@@ -254,14 +254,56 @@ beside the stream pins, and txout at the east end of channel A beside the
 front-end pins. Clocks, resets, the stream, the strobe, the error flags and
 scan are on the west edge, and the front-end interface on the east edge.
 
-The grid uses Metal1 rails, Metal5 horizontal stripes and TopMetal1 vertical
-stripes, and the block's supply pins are its TopMetal1 stripes. Metal5
-stripes also cross the SRAM supply pins on Metal4. Nothing is drawn on
-TopMetal2, which belongs to the chip. Static IR drop is judged with feed
-points where the chip's TopMetal2 straps cross the TopMetal1 stripes, and is
-held within 3% per rail. The chip's straps are taken to run east to west,
-151.2 um apart, the first half a pitch above the core's lower edge, which
-gives 310 feed points on each rail.
+The grid uses the Metal1 rails of the rows and TopMetal1 vertical stripes,
+and the block's supply pins are its TopMetal1 stripes. Every rail takes a
+via stack to each TopMetal1 stripe of its net, so it is fed every 75.6 um.
+Over the macros, Metal5 stripes cross the SRAM supply straps on Metal4 and
+take vias up to TopMetal1. The core has no Metal5 stripes, because a Metal5
+stripe runs along the rails and can reach a rail only by lying on it, and
+the grid generator then joins the two with a single via array. Nothing is
+drawn on TopMetal2, which belongs to the chip. Static IR drop is judged with
+feed points where the chip's TopMetal2 straps cross the TopMetal1 stripes,
+and is held within 3% (36 mV) per rail. The chip's straps are taken to run
+east to west, 151.2 um apart, the first half a pitch above the core's lower
+edge, which gives 310 feed points on each rail.
+
+The grid is sized for a local density of 150 mW/mm2 (0.125 uA/um2 at
+1.2 V), above the 137 mW/mm2 of the densest 75.6 um square in the workload.
+Resistances are those of the kit's technology LEF, which the IR analysis
+also uses. They are 0.135 ohm per square on Metal1, 0.103 on Metal5 and
+0.021 on TopMetal1, 20 ohm per cut from Via1 to Via4 and 4 ohm per TopVia1
+cut. Against the typical values of the kit's interconnect technology file,
+they are 17 to 23% higher on the metals and 80 to 120% higher on the vias.
+A rail carries the current of two half rows (0.95 uA/um), and a stack has
+10 cuts on each level below Metal5 and 4 TopVia1 cuts (9 ohm). The 36 mV of
+a rail is divided as in the following table, which also gives the size that
+each share allows and the drop of the grid as built.
+
+=====================  =====  ==================================  ========================  =======
+Part                   Share  Allowed by the share                Built                     Drop
+=====================  =====  ==================================  ========================  =======
+Metal1 rails, 0.44 um  8 mV   stacks at most 470 um apart         stacks every 75.6 um      0.21 mV
+Via stacks, 9 ohm      8 mV   stacks at most 940 um apart         71 uA a stack             0.64 mV
+TopMetal1 stripes      10 mV  0.07 um of width per 75.6 um        4.0 um, 75.6 um pitch     0.17 mV
+Metal5 over the SRAMs  6 mV   one stripe of each net per macro    4 of each net per macro   0.12 mV
+Reserve                4 mV
+Total                  36 mV                                                                1.1 mV
+=====================  =====  ==================================  ========================  =======
+
+A rail drops I r P^2 / 8 between stacks P apart, where I is its current per
+unit length and r its resistance per unit length. A TopMetal1 stripe drops
+J p r L^2 / 2 over its longest unfed span, the 83.2 um from the last strap
+to the core's upper edge, where J is the density and p the stripe pitch.
+The Metal5 row is for an IFFT buffer at 3.57 mW, which is fed through 40
+TopVia1 arrays.
+
+The grid is therefore much larger than the drop requires, and its size is
+set by routing instead. The TopMetal1 pitch also sets which Metal2 and
+Metal4 tracks the stacks block, so it is not widened. The 4.0 um width
+costs no routing, since TopMetal1 carries no signals. Metal5 is the only
+signal layer over the macros, so the SRAM stripes are 80.64 um apart, four
+of each net across every macro. The grid takes 5.3% of Metal5 over the
+macros, 0.8% elsewhere (the stack landings) and 10.7% of TopMetal1.
 
 Each clock enters at the west edge and runs on a buffered trunk with a
 double-width, double-spacing rule to the centre of its registers. Insertion

@@ -1,6 +1,6 @@
 # ============================================================================
 # power_grid.tcl
-# Rails, Metal5 and TopMetal1 mesh, SRAM supply straps
+# Rails, TopMetal1 stripes and SRAM supply straps
 # ============================================================================
 
 source [file join $::env(FLOW_DIR) common.tcl]
@@ -27,27 +27,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5    -width 2.00 -spacing 1.78 -pitch 60.48 -offset 14.12 -starts_with GROUND
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.00 -spacing 4.00 -pitch 75.60 -offset 13.60
 
-# Rails and Metal5 run parallel, so the rails climb straight to TopMetal1.
-# A rail under a Metal5 stripe has no room for that stack: each stripe is
-# centred on a rail of its own net (pitch of 16 rows, a row apart) and takes
-# short via arrays down to it.
+# Every rail takes a stack to each TopMetal1 stripe of its net. The core has
+# no Metal5 stripes, because a Metal5 stripe runs along the rails and reaches
+# a rail only by lying on it. pdngen then places one via array for the whole
+# overlap and no stacks, so that rail is fed at a single point.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 4
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ----------------------------------------------------------------------------
 # SRAM grid
 # ----------------------------------------------------------------------------
 
-# The SRAM supplies (VDD!, VDDARRAY!, VSS!) are upright Metal4 straps: the
-# Metal5 stripes that cross them take vias down, and most Metal5 tracks over
-# the macros stay free for signals
+# The SRAM supplies (VDD!, VDDARRAY!, VSS!) are upright Metal4 straps. The
+# Metal5 stripes that cross them take vias down and TopMetal1 vias up, and
+# the tracks between stripes stay free for the signals over the macros.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist} \
   -grid_over_boundary -voltage_domains CORE -halo 2.0
-add_pdn_stripe -grid sram -layer Metal5 -width 2.00 -spacing 2.00 -pitch 40.32 -offset 10.00
+add_pdn_stripe -grid sram -layer Metal5 -width 2.00 -spacing 2.00 -pitch 80.64 -offset 10.00
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
