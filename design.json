@@ -4,6 +4,7 @@
     "rtl/ulmod_pkg.sv",
     "rtl/common/ulmod_clock_gate.sv",
     "rtl/common/ulmod_ifft_buf.sv",
+    "rtl/common/ulmod_reset_stage.sv",
     "rtl/common/ulmod_reset_sync.sv",
     "rtl/common/ulmod_sram_1024x32.sv",
     "rtl/common/ulmod_sram_1024x64.sv",

@@ -103,8 +103,9 @@ set reset_ports [get_ports {rst_core_n rst_sample_n}]
 set_input_delay {*}$core_edge   0.0 [get_ports rst_core_n]
 set_input_delay {*}$sample_edge 0.0 [get_ports rst_sample_n]
 
-# Both reset ports are asynchronous and reach only reset synchronizers. Bound
-# them to the shorter period, without a hold check, since release is resampled.
+# Both reset ports are asynchronous and reach only the clears of the reset
+# trees' stages and the other domain's reset observer. Bound them to the
+# shorter period, without a hold check, since release is resampled.
 set_max_delay 9.30 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 

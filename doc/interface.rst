@@ -467,11 +467,15 @@ no flag.
 =================================
 
 rst_core_n clears the core domain asynchronously and is released through a
-two-stage synchronizer. While the core domain is in reset, s_axis_tready and
-err_flags are low, the stream is not read and sf_strobe is ignored. If
-rst_core_n is first high at rising edge e of clk_core, s_axis_tready is high
-from cycle e + 2, and the first beat can be transferred in that cycle. The
-minimum reset length is given in section 9.
+two-stage synchronizer and one retiming stage in each unit, on one edge for
+every unit. While the core domain is in reset, s_axis_tready and err_flags
+are low, the stream is not read and sf_strobe is ignored. If rst_core_n is
+first high at rising edge e of clk_core, s_axis_tready is high from cycle
+e + 3, and the first beat can be transferred in that cycle. The first
+strobe that counts is one high in cycle e + 2 or later, and a strobe in an
+earlier cycle is ignored. When the synchronizer's first stage resolves
+late, both cycles are one later. The minimum reset length is given in
+section 9.
 
 A core reset empties the pending and active sets, marks both twiddle halves
 invalid (the table contents are kept but no subframe matches them until
@@ -600,14 +604,16 @@ sample       clk_sample  the read side of the output FIFO, fe_iq, fe_valid
 -------------
 
 Every signal that crosses between the domains is listed in the table below.
-Each two-flop synchronizer is a ulmod_sync instance, reset by the
-synchronized reset of its destination domain.
+Each two-flop synchronizer is a ulmod_sync instance, reset by the output
+unit's retiming stage of its destination domain.
 
 ====================== ========== ========== ==================================
 Signal                 From       To         Crossing
 ====================== ========== ========== ==================================
-rst_core_n             port       clk_core   reset synchronizer
-rst_sample_n           port       clk_sample reset synchronizer
+rst_core_n             port       clk_core   reset synchronizer, and the clear
+                                             of every clk_core retiming stage
+rst_sample_n           port       clk_sample reset synchronizer, and the clear
+                                             of the clk_sample retiming stage
 rst_core_n             port       clk_sample two-flop synchronizer, clears the
                                              FIFO read side
 rst_sample_n           port       clk_core   two-flop synchronizer, clears the
@@ -633,13 +639,15 @@ clk_sample cycles, and the 9.30 ns bound of the pointers is sufficient.
 ----------
 
 rst_core_n and rst_sample_n are asserted asynchronously and released through
-a two-stage synchronizer in their own domain. A reset of either domain also
-clears both sides of the output FIFO. Each FIFO side is cleared
-synchronously while it sees the other domain's reset port low through a
-two-flop synchronizer, and the write side starts only after the read side
-reports that it is cleared and released. FIFO transfers are blocked, fe_iq
-is zero and fe_valid is low until both sides are out of reset. The two
-resets can be released in either order.
+a two-stage synchronizer and one retiming stage in their own domain. If a
+port is first high at edge e of its clock, the registers of its domain are
+first clocked out of reset at edge e + 3 (section 2 of the specification). A
+reset of either domain also clears both sides of the output FIFO. Each FIFO
+side is cleared synchronously while it sees the other domain's reset port
+low through a two-flop synchronizer, and the write side starts only after
+the read side reports that it is cleared and released. FIFO transfers are
+blocked, fe_iq is zero and fe_valid is low until both sides are out of
+reset. The two resets can be released in either order.
 
 Each reset must be held low for at least 4 clk_sample cycles (130.2 ns, or
 14 clk_core cycles), and both clocks must run during the reset and for 8
@@ -662,7 +670,7 @@ start of the reset          becomes zero at the third    at once
 fe_valid and fe_iq in the   fe_valid low, fe_iq zero     fe_valid low, fe_iq zero
 first clk_sample cycle
 after the release
-restart of the stream       with the next transmission   14 to 20 clk_sample cycles
+restart of the stream       with the next transmission   15 to 21 clk_sample cycles
                             (4.2) and the latency of     after rst_sample_n rises,
                             8.3                          with the sample due at that
                                                          time; the samples due
@@ -677,6 +685,7 @@ fe_valid and fe_iq fall at once.
 9.4 Scan mode
 -------------
 
-In scan_mode the synchronized resets follow their reset ports, and the
-clears of the FIFO sides by the other domain's reset are held off, so that
-each side is reset by its own port only.
+In scan_mode the outputs of every reset synchronizer and retiming stage
+follow their reset ports, and the clears of the FIFO sides by the other
+domain's reset are held off, so that each side is reset by its own port
+only.

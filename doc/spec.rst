@@ -49,25 +49,57 @@ Both clocks come from one reference, so their ratio is exactly 3.5 and only
 their phase is unknown. They are treated as asynchronous for timing and for
 clock-domain crossings. The clocks are listed in the following table.
 
-==========  ==========  ==================  =====================================
-Clock       Port        Frequency           Registers
-==========  ==========  ==================  =====================================
-clk_core    clk_core    107.52 MHz, 9.30 ns every unit, output FIFO write side
-clk_sample  clk_sample  30.72 MHz, 32.55 ns output FIFO read side, front-end ports
-scan shift  both ports  25 MHz, 40 ns       all scan flops, in mode ``shift``
-==========  ==========  ==================  =====================================
+==========  ==========  ====================  =====================================
+Clock       Port        Frequency             Registers
+==========  ==========  ====================  =====================================
+clk_core    clk_core    107.52 MHz, 9.30 ns   every unit, output FIFO write side
+clk_sample  clk_sample  30.72 MHz, 32.55 ns   output FIFO read side, front-end ports
+scan shift  both ports  25 MHz, 40 ns         all scan flops, in mode ``shift``
+==========  ==========  ====================  =====================================
 
 Each domain has its own active-low reset port, ``rst_core_n`` and
-``rst_sample_n``. A reset is asserted asynchronously and released through a
-two-flop synchronizer in its own domain. Its effect on the other domain, and
-the minimum length of each reset, are given in section 9 of the interface
-chapter.
+``rst_sample_n``, and its own reset tree. A tree is a two-flop synchronizer
+at the top level (``u_rst_core``, ``u_rst_sample``) followed by one retiming
+flop (ulmod_reset_stage) in every unit of the domain and one for the top
+level. Every flop of the tree is cleared directly by the port, so the whole
+domain enters reset as soon as the port falls. The synchronizer output drives
+only the D inputs of the retiming flops of its domain. The release is
+therefore resolved in one place for each domain, and all retiming flops of a
+domain rise on the same clock edge. Each retiming flop is placed in its
+unit's region and drives the asynchronous clears of that unit only, so that
+every recovery path stays inside one region. The retiming flops are listed in
+the following table.
+
+=============================  ==========  ==============================================
+Instance                       Clock       Resets
+=============================  ==========  ==============================================
+u_rst_top                      clk_core    enables of the two clock gates
+u_sched.u_rst_stage            clk_core    parser and scheduler
+u_precoder.u_rst_stage         clk_pre     transform precoder
+u_mapper.u_rst_stage           clk_core    RS generator and mapper
+u_ifft.u_rst_stage             clk_ifft    IFFT
+u_txout.u_rst_core_stage       clk_core    output unit, FIFO write side, u_sample_seen
+u_txout.u_rst_sample_stage     clk_sample  FIFO read side, u_core_seen
+=============================  ==========  ==============================================
+
+If a reset port is first high at rising edge e of its clock, the synchronizer
+output rises at edge e + 1 and every retiming flop at edge e + 2, so the
+registers of the domain are first clocked out of reset at edge e + 3. When
+the synchronizer's first stage resolves late, each of these edges is one
+later. The retiming flop adds one cycle of its clock to the release (9.30 ns
+in clk_core, 32.55 ns in clk_sample) and nothing to the assertion. The first
+transfer after a core reset is given in section 7 of the interface chapter,
+and the effect of a reset on the other domain and the minimum length of each
+reset in its section 9.
 
 The two timing modes are ``func`` (``scan_en`` and ``scan_mode`` low) and
 ``shift`` (``scan_en`` high). Capture in test uses the functional clocks and
 is not a timed mode. The precoder and the IFFT each run on a clock gate
 (sg13g2_slgcp_1) whose enable is the ``active`` bit of the descriptor of its
-stage, and whose test enable is ``scan_en``.
+stage, and whose test enable is ``scan_en``. Both gates are also held open
+while ``u_rst_top`` is low. The retiming flops of these two units run on the
+gated clocks, and so see every edge that the others see during a reset and
+at its release.
 
 3. Symbol timing and pipeline
 =============================
@@ -333,7 +365,9 @@ before repair and detailed placement.
 Scan flops replace every register except synchronizer first stages. The 16
 chains are stitched by placement. Chains 0 to 14 are on clk_core and chain 15
 on clk_sample, and no chain holds more than 800 flops. In ``scan_mode`` the
-reset synchronizer outputs follow their reset ports.
+outputs of the reset synchronizers and of every retiming flop follow their
+reset ports, so that each asynchronous clear is controlled from its port
+and no scan flop of the reset tree can reset a unit while the chains shift.
 
 9. Stepping B
 =============

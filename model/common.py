@@ -10,6 +10,13 @@ VALID_NPRB = (1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 15, 16, 18, 20, 24, 25, 27, 30,
 
 RADIX_SHIFT = {2: 1, 3: 2, 4: 2, 5: 3}
 
+# Stepping A and its metal-only stepping B: range-detector bits, and whether
+# an empty symbol of a transmitting subframe clears the descriptor bit active
+STEPPINGS = {
+    'a': {'detector_bits': 2, 'empty_gate': False},
+    'b': {'detector_bits': 3, 'empty_gate': True},
+}
+
 
 def rshift_round(value, bits):
     """Round half up, then shift right arithmetically (numpy or int)."""

@@ -3,7 +3,7 @@
 # Packet formats, symbol classes, rotation and shift rules
 # =============================================================================
 
-from common import VALID_NPRB, dft_plan
+from common import STEPPINGS, VALID_NPRB, dft_plan
 
 SYMBOLS = 14
 PERIOD_LONG = 7728
@@ -145,6 +145,13 @@ def symbol_kinds(cfg, pusch_ok):
 def subframe_active(cfg, pusch_ok):
     """Stepping A: every symbol of a subframe with any transmission."""
     return cfg is not None and bool(pusch_ok or cfg['srs_en'])
+
+
+def symbol_active(cfg, pusch_ok, kind, stepping='a'):
+    """Descriptor bit active; stepping B also clears it for an empty symbol."""
+    if STEPPINGS[stepping]['empty_gate'] and kind == 'none':
+        return False
+    return subframe_active(cfg, pusch_ok)
 
 
 def prb_start(cfg, symbol):

@@ -17,7 +17,7 @@ import mapper                   # noqa: E402
 import precoder                 # noqa: E402
 import sched                    # noqa: E402
 import txout                    # noqa: E402
-from common import pack_sample   # noqa: E402
+from common import STEPPINGS, pack_sample   # noqa: E402
 
 ERR_DATA = 0
 ERR_CONFIG = 1
@@ -61,19 +61,20 @@ def stream_beats(scenario):
 # Symbols
 # -----------------------------------------------------------------------------
 
-def symbol_time(kind, cfg, symbol, samples, table_words):
-    """IFFT output of one symbol, or None when it is sent as zeros."""
+def symbol_time(kind, cfg, symbol, samples, table_words, detector_bits=2):
+    """IFFT output of one symbol, or None when it is sent as zeros, and the
+    block exponent of its DFT (None without one)."""
     if kind == 'none' or (kind == 'data' and samples is None):
-        return None
+        return None, None
     n_prb = cfg['n_prb']
     start = sched.prb_start(cfg, symbol)
     if kind == 'data':
-        values, exponent = precoder.dft(samples, table_words)
+        values, exponent = precoder.dft(samples, table_words, detector_bits)
     else:
         values = mapper.rs_sequence(kind, cfg, n_prb, start, sched.slot_of(symbol))
         exponent = 0
     bins = mapper.map_bins(kind, cfg, n_prb, start, values, exponent, sched.level(cfg, kind))
-    return ifft_model.ifft(bins)
+    return ifft_model.ifft(bins), exponent if kind == 'data' else None
 
 
 def _strobe_plan(subframes):
@@ -107,8 +108,8 @@ def strobe_cycles(scenario):
 # Whole block
 # -----------------------------------------------------------------------------
 
-def run(scenario):
-    """Expected results of a scenario.
+def run(scenario, stepping='a'):
+    """Expected results of a scenario, for stepping 'a' or 'b'.
 
     A scenario is a dictionary:
 
@@ -133,9 +134,12 @@ def run(scenario):
 
     Returns a dictionary with 'beats', 'fe_iq' (32-bit words from the first
     sample with fe_valid high), 'err_flags', 'strobes' (cycles relative to
-    the first strobe) and 'symbols' (per subframe, the class of each symbol
-    and whether it is sent as zeros).
+    the first strobe), 'symbols' (per subframe, the class of each symbol
+    and whether it is sent as zeros), 'active' (per subframe, the descriptor
+    bit active of each symbol) and 'exponents' (per subframe, the block
+    exponent of each symbol's DFT, None where no DFT runs).
     """
+    detector_bits = STEPPINGS[stepping]['detector_bits']
     subframes = scenario['subframes']
     errors = 0
     halves = [(False, 0), (False, 0)]
@@ -149,6 +153,8 @@ def run(scenario):
 
     out = []
     symbols = []
+    active = []
+    exponents = []
     for index, subframe in enumerate(subframes):
         if flush_at is not None and index > flush_at:
             break
@@ -203,6 +209,8 @@ def run(scenario):
         packet_of = {symbol: number for number, symbol in enumerate(slots)}
 
         record = []
+        active.append([sched.symbol_active(cfg, pusch_ok, kind, stepping) for kind in kinds])
+        exponents.append([])
         for symbol in range(sched.SYMBOLS):
             kind = kinds[symbol]
             samples = None
@@ -219,7 +227,9 @@ def run(scenario):
                     errors |= 1 << ERR_DATA
                 elif present and not good:
                     errors |= 1 << ERR_DATA
-            time = symbol_time(kind, cfg, symbol, samples, table[half] if pusch_ok else [])
+            time, exponent = symbol_time(kind, cfg, symbol, samples,
+                                         table[half] if pusch_ok else [], detector_bits)
+            exponents[-1].append(exponent)
             shift = shift_list[index] if symbol == 0 and index < len(shift_list) else 0
             out.append(txout.symbol_slots(time, sched.cp_length(symbol), shift))
             record.append((kind, zero))
@@ -233,7 +243,8 @@ def run(scenario):
     samples = np.vstack(out) if out else np.zeros((0, 2), dtype=np.int64)
     words = [pack_sample(i_part, q_part) for i_part, q_part in samples]
     return {'beats': stream_beats(scenario), 'fe_iq': words, 'err_flags': errors,
-            'strobes': strobe_cycles(scenario), 'symbols': symbols}
+            'strobes': strobe_cycles(scenario), 'symbols': symbols, 'active': active,
+            'exponents': exponents}
 
 
 def write_hex(result, folder):
@@ -339,8 +350,9 @@ def main():
     parser.add_argument('name', choices=SCENARIOS)
     parser.add_argument('folder')
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--stepping', choices=sorted(STEPPINGS), default='a')
     arguments = parser.parse_args()
-    result = run(scenario(arguments.name, arguments.seed))
+    result = run(scenario(arguments.name, arguments.seed), arguments.stepping)
     write_hex(result, arguments.folder)
     print('%s: %d beats, %d samples, err_flags %x'
           % (arguments.name, len(result['beats']), len(result['fe_iq']), result['err_flags']))

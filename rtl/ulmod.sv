@@ -55,6 +55,19 @@ module ulmod
     .rst_out_n (sample_rst_n)
   );
 
+  // Retiming stage of the top level. The synchronizer outputs reach only the
+  // retiming stages, one in each unit, so every region leaves reset on the
+  // same edge.
+  logic core_top_rst_n;
+
+  ulmod_reset_stage u_rst_top (
+    .clk        (clk_core),
+    .rst_port_n (rst_core_n),
+    .rst_sync_n (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_out_n  (core_top_rst_n)
+  );
+
   // Scan chains are stitched by the flow
   assign scan_out = '0;
 
@@ -136,7 +149,9 @@ module ulmod
 
   ulmod_sched u_sched (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_core_n    (rst_core_n),
+    .core_rst_n    (core_rst_n),
+    .scan_mode     (scan_mode),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tlast  (s_axis_tlast),
@@ -178,10 +193,11 @@ module ulmod
   logic ifft_gate_en;
 
   // Both gates stay open during a core reset, so that every register behind
-  // them sees a clock edge while its reset is asserted, and in a flush cycle,
-  // so that a unit whose stage has just gone inactive still aborts
-  assign pre_gate_en  = pre_clk_en  | flush | ~core_rst_n;
-  assign ifft_gate_en = ifft_clk_en | flush | ~core_rst_n;
+  // them sees a clock edge while its reset is asserted and the unit's reset
+  // stage sees its release edge, and in a flush cycle, so that a unit whose
+  // stage has just gone inactive still aborts
+  assign pre_gate_en  = pre_clk_en  | flush | ~core_top_rst_n;
+  assign ifft_gate_en = ifft_clk_en | flush | ~core_top_rst_n;
 
   ulmod_clock_gate u_cg_pre (
     .clk     (clk_core),
@@ -192,7 +208,9 @@ module ulmod
 
   ulmod_precoder u_precoder (
     .clk        (clk_pre),
-    .rst_n      (core_rst_n),
+    .rst_core_n (rst_core_n),
+    .core_rst_n (core_rst_n),
+    .scan_mode  (scan_mode),
     .desc       (desc_pre),
     .start      (pre_start),
     .flush      (flush),
@@ -219,7 +237,9 @@ module ulmod
 
   ulmod_mapper u_mapper (
     .clk          (clk_core),
-    .rst_n        (core_rst_n),
+    .rst_core_n   (rst_core_n),
+    .core_rst_n   (core_rst_n),
+    .scan_mode    (scan_mode),
     .period_start (period_start),
     .flush        (flush),
     .desc_pre     (desc_pre),
@@ -258,20 +278,22 @@ module ulmod
   ulmod_ifft #(
     .LANES (IFFT_LANES)
   ) u_ifft (
-    .clk     (clk_ifft),
-    .rst_n   (core_rst_n),
-    .desc    (desc_map),
-    .start   (ifft_start),
-    .flush   (flush),
-    .done    (ifft_done),
-    .rd_en   (ifft_rd_en),
-    .rd_buf  (ifft_rd_buf),
-    .rd_addr (ifft_rd_addr),
-    .rd_data (ifft_rd_data),
-    .wr_en   (ifft_wr_en),
-    .wr_buf  (ifft_wr_buf),
-    .wr_addr (ifft_wr_addr),
-    .wr_data (ifft_wr_data)
+    .clk        (clk_ifft),
+    .rst_core_n (rst_core_n),
+    .core_rst_n (core_rst_n),
+    .scan_mode  (scan_mode),
+    .desc       (desc_map),
+    .start      (ifft_start),
+    .flush      (flush),
+    .done       (ifft_done),
+    .rd_en      (ifft_rd_en),
+    .rd_buf     (ifft_rd_buf),
+    .rd_addr    (ifft_rd_addr),
+    .rd_data    (ifft_rd_data),
+    .wr_en      (ifft_wr_en),
+    .wr_buf     (ifft_wr_buf),
+    .wr_addr    (ifft_wr_addr),
+    .wr_data    (ifft_wr_data)
   );
 
   // --------------------------------------------------------------------------
@@ -338,7 +360,7 @@ module ulmod
 `ifndef SYNTHESIS
     // Each buffer has exactly one user in any cycle
     always_ff @(posedge clk_core) begin
-      if (core_rst_n) begin
+      if (core_top_rst_n) begin
         assert ($countones({sel_stream, sel_pre_rd, sel_pre_wr, sel_rs, sel_map}) <= 1)
           else $error("precoder buffer %0d: two users in one cycle", b);
       end
@@ -406,7 +428,7 @@ module ulmod
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk_core) begin
-      if (core_rst_n) begin
+      if (core_top_rst_n) begin
         assert ($countones({sel_map, sel_tx, sel_rd | sel_wr}) <= 1)
           else $error("IFFT buffer %0d: two users in one cycle", b);
         assert (!(sel_rd && sel_wr))
@@ -481,7 +503,7 @@ module ulmod
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk_core) begin
-    if (core_rst_n) begin
+    if (core_top_rst_n) begin
       assert (!(tw_wr_en && tw_rd_en)) else $error("twiddle table: read and write in one cycle");
     end
   end

@@ -47,6 +47,10 @@ module ulmod_tb;
   localparam int SEG_FRESH      = 0;
   localparam int SEG_INHERIT    = 2;
 
+  // s_axis_tready rises in cycle e + 3 after the first edge e with
+  // rst_core_n high
+  localparam int READY_CYCLE    = 3;
+
   logic [63:0] case_mem [CASE_WORDS];
 
   int unsigned stream_base;
@@ -654,6 +658,11 @@ module ulmod_tb;
         case (item[63:60])
           EV_STROBE: begin
             if (epoch_due(event_epoch, when)) begin
+              // A strobe placed on an exact cycle after a release must not slip
+              if (item[59] && core_cycle > epoch_start[event_epoch] + when) begin
+                fail($sformatf("strobe event %0d due in epoch cycle %0d, sent in %0d", event_ptr, when,
+                               core_cycle - epoch_start[event_epoch]));
+              end
               strobe_pulse <= 1'b1;
               strobe_cycle[strobe_count] = core_cycle;
               strobe_count++;
@@ -739,9 +748,9 @@ module ulmod_tb;
         core_release_edges++;
       end
 
-      // No transfer while the core or its reset synchronizer is in reset,
-      // and ready again from cycle e + 2 after the first edge e with the port high
-      if (core_in_reset || core_release_edges <= 3) begin
+      // No transfer while the core or its reset tree is in reset. The count
+      // is k + 1 at edge e + k, which samples cycle e + k - 1.
+      if (core_in_reset || core_release_edges <= READY_CYCLE + 1) begin
         if (s_axis_tready !== 1'b0) begin
           fail("s_axis_tready high during core reset");
         end
@@ -750,8 +759,8 @@ module ulmod_tb;
         end
         flags_before = '0;
       end else begin
-        if (core_release_edges == 4 && s_axis_tready !== 1'b1) begin
-          fail("s_axis_tready not high two cycles after the core reset");
+        if (core_release_edges == READY_CYCLE + 2 && s_axis_tready !== 1'b1) begin
+          fail($sformatf("s_axis_tready not high in cycle e + %0d after the core reset", READY_CYCLE));
         end
         if ($isunknown({s_axis_tready, err_flags})) begin
           fail("unknown value on s_axis_tready or err_flags");

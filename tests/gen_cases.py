@@ -24,6 +24,9 @@ import ulmod as block_model         # noqa: E402
 
 MAGIC = 0x554C4D4F44430001
 
+# Stepping whose model gives the expected words, set by main for each pass
+STEPPING = "a"
+
 ST_BEAT = 0x1
 ST_NOT_BEFORE = 0x2
 ST_DEADLINE = 0x3
@@ -59,6 +62,10 @@ class Case:
     """One run of the testbench: stream, events and expected front-end words."""
 
     def __init__(self, name, purpose):
+        self.stepping = STEPPING
+        if STEPPING != "a":
+            name = f"stepping_{STEPPING}_{name}"
+            purpose = f"stepping {STEPPING.upper()}, {purpose}"
         self.name = name
         self.purpose = purpose
         self.stream = []
@@ -136,8 +143,9 @@ class Case:
             self.events.extend(entries)
         self.pending = []
 
-    def strobe(self, cycle):
-        return self._timed(EV_STROBE, cycle)
+    def strobe(self, cycle, exact=False):
+        """A strobe; an exact one fails the run if it cannot go out in that cycle."""
+        return self._timed(EV_STROBE, cycle, (1 << 59) if exact else 0)
 
     def flags(self, cycle, value):
         return self._timed(EV_FLAGS, cycle, (value & 0xF) << 48)
@@ -387,12 +395,13 @@ class Epoch:
     s_axis_tready allows unless a packet is given a first cycle.
     """
 
-    def __init__(self, case, first_strobe, nop=True, offer=None, gaps=0):
+    def __init__(self, case, first_strobe, nop=True, offer=None, gaps=0, nop_deadline=None):
         self.case = case
         self.first_strobe = first_strobe
         self.nop = nop
         self.offer = offer
         self.gaps = gaps
+        self.nop_deadline = nop_deadline
         self.subframes = []
         self.hints = []
         self.result = None
@@ -442,7 +451,7 @@ class Epoch:
 
     def run_model(self):
         scenario = {"nop": self.nop, "subframes": self.subframes}
-        self.result = block_model.run(scenario)
+        self.result = block_model.run(scenario, self.case.stepping)
         return self.result
 
     def place(self):
@@ -454,6 +463,8 @@ class Epoch:
         if self.offer is not None:
             self.case.not_before(self.offer)
         if self.nop:
+            if self.nop_deadline is not None:
+                self.case.deadline(self.nop_deadline)
             self.case.beats(packets[cursor])
             cursor += 1
 
@@ -561,9 +572,10 @@ class Epoch:
             self.case.span(*hint["span"])
         self.twiddle_entry[(index, number)] = self.case.beats(packet)
 
-    def strobes(self, first=None, keep=None):
+    def strobes(self, first=None, keep=None, exact=False):
         """Strobe events at the model's cycles. first reuses an event already
-        placed for the first strobe; keep limits how many are placed."""
+        placed for the first strobe; keep limits how many are placed; exact
+        holds the first strobe to its cycle."""
         result = self.result if self.result is not None else self.run_model()
         events = []
         cycles = result["strobes"] if keep is None else result["strobes"][:keep]
@@ -571,7 +583,7 @@ class Epoch:
             if number == 0 and first is not None:
                 events.append(first)
             else:
-                events.append(self.case.strobe(self.first_strobe + relative))
+                events.append(self.case.strobe(self.first_strobe + relative, exact and number == 0))
         self.strobe_events = events
         return events
 
@@ -599,10 +611,15 @@ SLOT_FIRST = 164
 CORE_RESET_TAIL = (2, 1)
 NO_TAIL = (0, 0)
 
-# After rst_sample_n rises the stream comes back 14 to 20 clk_sample cycles later
-SAMPLE_RESTART = (13 * SAMPLE_CORE_RATIO + 0.1, 20 * SAMPLE_CORE_RATIO)
+# After rst_sample_n rises the stream comes back 15 to 21 clk_sample cycles later
+SAMPLE_RESTART = (14 * SAMPLE_CORE_RATIO + 0.1, 21 * SAMPLE_CORE_RATIO)
 
 RESET_MIN_PS = 130200
+
+# First cycles after a core release that the reset rules accept, counted
+# from the first clk_core edge e with rst_core_n high
+READY_CYCLE = 3
+FIRST_STROBE_CYCLE = 2
 
 
 def tx_origin(first_strobe):
@@ -824,7 +841,7 @@ def clean_words(epoch, flush_subframe):
     which is what the output unit sends until the flush."""
     subframes = [dict(sub) for sub in epoch.subframes]
     subframes[flush_subframe]["strobe"] = 0
-    words = block_model.run({"nop": epoch.nop, "subframes": subframes})["fe_iq"]
+    words = block_model.run({"nop": epoch.nop, "subframes": subframes}, epoch.case.stepping)["fe_iq"]
     flushed = epoch.result["fe_iq"]
     assert words[:len(flushed)] == flushed, "model streams differ before the flush"
     return words
@@ -1175,10 +1192,11 @@ class Timeline:
         self.epoch_edge = core_edges_before(release_ps)
 
 
-def trial_epoch(case, rng, number, first_strobe, n_prb, with_bad_packet, junk, later=None):
+def trial_epoch(case, rng, number, first_strobe, n_prb, with_bad_packet, junk, later=None,
+                nop_deadline=None):
     """One transmission after a core reset: junk for the discard rules,
     tables, a set, data, and a bad packet that sets err_flags[1]."""
-    epoch = Epoch(case, first_strobe=first_strobe)
+    epoch = Epoch(case, first_strobe=first_strobe, nop_deadline=nop_deadline)
     srs = dict(srs_en=1, b_srs=3, m_srs=[16, 8, 4, 4], n_b=[2, 2, 1], level_srs=0, n_rrc=number)
     room = 100 - n_prb
     cfg = base_config(n_prb=n_prb, prb_start0=(11 * number) % (room + 1), prb_start1=(37 * number) % (room + 1),
@@ -1201,6 +1219,18 @@ def trial_epoch(case, rng, number, first_strobe, n_prb, with_bad_packet, junk, l
     return epoch
 
 
+def between_packets(epoch, cycle, beats):
+    """The given cycle, or a later one, at which the source of subframe 0 is
+    between data packets, so that a reset there leaves no packet to finish."""
+    lead = epoch.hints[0]["lead"]
+    for symbol in DATA_SYMBOLS:
+        first = epoch.start(0, symbol) + lead - 16
+        last = epoch.start(0, symbol) + lead + beats + 100
+        if first <= cycle <= last:
+            cycle = last + 1
+    return cycle
+
+
 def run_resets(name, domains, phase_ps, seed):
     purpose = {RESET_CORE: "rst_core_n alone", RESET_SAMPLE: "rst_sample_n alone",
                RESET_BOTH: "both resets together"}[domains]
@@ -1212,7 +1242,7 @@ def run_resets(name, domains, phase_ps, seed):
         return sample_resets(case, rng, timeline)
 
     tail = CORE_RESET_TAIL if domains == RESET_CORE else NO_TAIL
-    skews = [0, 2 * CORE_PS, -2 * CORE_PS, 700, -700, 0, 5 * CORE_PS]
+    skews = [0, 2 * CORE_PS, -2 * CORE_PS, 700, -700, 5 * CORE_PS, 0]
     trials = [("time", phase) for phase in range(7)]
     if domains == RESET_CORE:
         trials += [("twiddle_abandon", None), ("twiddle_complete", None), ("data", None)]
@@ -1227,16 +1257,29 @@ def run_resets(name, domains, phase_ps, seed):
             later = (base_config(n_prb=100, level_data=5, level_dmrs=1, cell_id=9, subframe=1),
                      {"half": 1 - number % 2, "n_prb": 100, "after": (0, 6),
                       "offer": period_start(first, 0, 7) + 300})
-        epoch = trial_epoch(case, rng, number, first, n_prb, with_bad_packet=True, junk=number > 0,
-                            later=later)
+
+        # In trials 1 and 5 the NOP must go across in cycle e + 3 with the
+        # table right behind it, so a lost first beat would discard the table.
+        # A strobe in cycle e + 1 must be ignored, or the strobe at 600 flushes.
+        release = number in (1, 5)
+        epoch = trial_epoch(case, rng, number, first, n_prb, with_bad_packet=True,
+                            junk=number > 0 and not release, later=later,
+                            nop_deadline=READY_CYCLE if release else None)
+        if release:
+            case.strobe(FIRST_STROBE_CYCLE - 1, exact=True)
         epoch.strobes(keep=1)
         epoch.place()
         expected = epoch.flags()
-        case.allow(0, expected)
+        case.allow(10, expected)
         output = first + FIRST_WINDOW[1]
 
         if kind == "time":
-            cycle, offset, assert_ps = timeline.place(output + int(rng.integers(300, 9000)), phase, rng)
+            target = between_packets(epoch, output + int(rng.integers(300, 9000)), 12 * n_prb)
+
+            # Trial 3 resets inside the mapping pass of its DMRS symbol
+            if number == 3:
+                target = epoch.start(0, 5) + 400
+            cycle, offset, assert_ps = timeline.place(target, phase, rng)
             case.flags(cycle - 20, expected)
             handle = case.reset(domains, RESET_MIN_PS, offset, tail, cycle=cycle,
                                 skew_ps=skews[phase] if domains == RESET_BOTH else 0,
@@ -1263,15 +1306,26 @@ def run_resets(name, domains, phase_ps, seed):
         transmission(case, epoch, limit_words=limit, cut=handle)
         first = 600 if kind == "time" else 2000
 
-    # The last start shows transmission coming back after the reset
+    # The last start has its strobe in cycle e + 2, before any set can be
+    # pending, so subframe 0 is sent empty. Its idle time is used to write a
+    # table of every size into the half that the set does not use. After a
+    # reset at a beat the NOP waits behind the rest of that packet.
     case.section(len(trials))
-    final = trial_epoch(case, rng, len(trials), first, 5, with_bad_packet=False, junk=True)
-    final.strobes(keep=1)
+    nop_deadline = READY_CYCLE if kind == "time" else None
+    final = Epoch(case, first_strobe=FIRST_STROBE_CYCLE, nop_deadline=nop_deadline)
+    cfg = base_config(n_prb=5, prb_start0=61, prb_start1=17, level_data=0, level_dmrs=0,
+                      cell_id=240, subframe=2, group_hop=1)
+    tables = [{"half": 0, "n_prb": n_prb} for n_prb in sorted(sched_model.VALID_NPRB)]
+    final.add(None)
+    final.add(cfg, symbol_data(rng, cfg, 12, ["qpsk", "random"]), tables + [{"half": 1, "n_prb": 5}])
+    final.add(None)
+    final.run_model()
+    final.strobes(exact=True)
     final.place()
-    words = (SUBFRAME_SAMPLES * 3) // 14
+    words = SUBFRAME_SAMPLES + (SUBFRAME_SAMPLES * 3) // 14
     transmission(case, final, limit_words=words)
-    case.allow(0, 0)
-    end = first + int(FIRST_WINDOW[1]) + int(words * SAMPLE_CORE_RATIO) + 200
+    case.allow(10, 0)
+    end = FIRST_STROBE_CYCLE + int(FIRST_WINDOW[1]) + int(words * SAMPLE_CORE_RATIO) + 200
     case.flags(end - 100, 0)
     finish(case, end)
     case.watchdog = 40 * SUBFRAME_CYCLES
@@ -1309,6 +1363,123 @@ def sample_resets(case, rng, timeline):
     return case
 
 
+# -----------------------------------------------------------------------------
+# Stepping B
+# -----------------------------------------------------------------------------
+
+PROBE_MAGIC = 0x554C4D4F44500001
+GATE_LOW = 0
+GATE_HIGH = 1
+GATE_ANY = 2
+
+
+class ProbeCase(Case):
+    """A case with a side file for the clock-gate and exponent probe.
+
+    The side file holds a header, then one entry per symbol period with the
+    expected level of each gate enable over the whole period, then the block
+    exponent of every DFT in the order the DFTs finish.
+    """
+
+    def __init__(self, name, purpose):
+        super().__init__(name, purpose)
+        self.windows = []
+        self.exponents = []
+
+    def window(self, first, last, pre, ifft):
+        assert 0 <= first <= last < (1 << 24)
+        self.windows.append((pre << 60) | (ifft << 56) | (first << 24) | last)
+
+    def write(self, directory):
+        path = super().write(directory)
+        body = [PROBE_MAGIC, (len(self.windows) << 32) | len(self.exponents)]
+        body += self.windows + [int(value) for value in self.exponents] + [PROBE_MAGIC]
+        with open(os.path.join(directory, self.name + "_probe.hex"), "w") as handle:
+            handle.write("// Generated by tests/gen_cases.py from model/ulmod.py; do not edit\n")
+            handle.write(f"// gate windows and exponents of {self.name}\n")
+            for value in body:
+                handle.write(f"{value:016x}\n")
+        return path
+
+
+def gate_windows(case, epoch, subframes):
+    """One window per period: the precoder gate follows the descriptor of the
+    symbol before, the IFFT gate that of the symbol two before."""
+    active = [level for record in epoch.result["active"][:subframes] for level in record]
+
+    def gate(symbol):
+        if symbol < 0 or symbol >= len(active):
+            return GATE_ANY
+        return GATE_HIGH if active[symbol] else GATE_LOW
+
+    for number in range(1, len(active) + 2):
+        subframe, period = divmod(number, 14)
+        first = epoch.start(subframe, period)
+        case.window(first, first + PERIODS[period] - 1, gate(number - 1), gate(number - 2))
+
+
+def test_packet(rng, n, kind, amplitude):
+    """One data packet of n samples: QPSK, 16QAM or a constant."""
+    if kind == "qpsk":
+        return qpsk(rng, n, amplitude)
+    if kind == "qam16":
+        return qam16(rng, n, amplitude // 3)
+    return np.tile(np.array([[amplitude, -amplitude]], dtype=np.int64), (n, 1))
+
+
+def run_direct():
+    case = ProbeCase("direct", "pass outputs between a quarter and a half of full scale, "
+                               "empty symbols of a shortened and an SRS-only subframe")
+    rng = np.random.default_rng(1001)
+    case.phase_ps = 5550
+    epoch = Epoch(case, first_strobe=1200)
+
+    # Symbol 13 of the shortened set is empty, and so are symbols 0 to 12 of
+    # the SRS-only set behind it
+    cfg0 = base_config(n_prb=5, prb_start0=20, prb_start1=71, level_data=5, level_dmrs=0,
+                       cell_id=123, subframe=6, shorten=1)
+    cfg1 = base_config(pusch_en=0, srs_en=1, b_srs=1, m_srs=[48, 16, 8, 4], n_b=[3, 2, 2],
+                       n_rrc=5, level_srs=1, cell_id=123, subframe=7)
+    cfg2 = base_config(n_prb=18, prb_start0=3, prb_start1=60, level_data=6, level_dmrs=1,
+                       cell_id=123, subframe=8, group_hop=1)
+
+    # In stepping A three packets of every four have pass outputs between a
+    # quarter and a half of full scale. The constant of 6,000 stays below a
+    # quarter in every pass and keeps its exponent.
+    pattern0 = ([("qpsk", 9000), ("dc", 12000), ("qam16", 12000), ("dc", 6000)] * 3)[:11]
+    pattern2 = [("qpsk", 9000), ("dc", 9000), ("qam16", 9000), ("dc", 6000)] * 3
+    data0 = [test_packet(rng, 60, *item) for item in pattern0]
+    data2 = [test_packet(rng, 216, *item) for item in pattern2]
+    epoch.add(cfg0, data0, [{"half": 0, "n_prb": 5}])
+    epoch.add(cfg1)
+    epoch.add(cfg2, data2, [{"half": 1, "n_prb": 18}])
+    epoch.add(None)
+    epoch.run_model()
+    epoch.strobes()
+    epoch.place()
+    case.stop()
+
+    # Stepping A's model must give lower exponents, except for the constants,
+    # and other words
+    stepping_a = block_model.run({"nop": epoch.nop, "subframes": epoch.subframes}, "a")
+    mine = [value for record in epoch.result["exponents"] for value in record if value is not None]
+    theirs = [value for record in stepping_a["exponents"] for value in record if value is not None]
+    controls = [amplitude == 6000 for _, amplitude in pattern0 + pattern2]
+    assert len(mine) == len(theirs) == len(controls)
+    for own, other, control in zip(mine, theirs, controls):
+        assert own == other if control else own > other, (own, other, control)
+    assert any(own != other for own, other in zip(epoch.result["fe_iq"], stepping_a["fe_iq"]))
+    case.exponents = mine
+    gate_windows(case, epoch, 3)
+
+    words = 3 * SUBFRAME_SAMPLES
+    transmission(case, epoch, limit_words=words + 64)
+    last = epoch.start(3, 3) + 3000
+    check_flags(case, epoch, epoch.start(0, 1), last, epoch.result["err_flags"])
+    finish(case, last + 10)
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "sizes": run_sizes,
@@ -1323,19 +1494,35 @@ RUNS = {
     "reset_both": lambda: run_resets("reset_both", RESET_BOTH, 8120, 803),
 }
 
+# Runs of one stepping only
+STEPPING_RUNS = {
+    "b": {"direct": run_direct},
+}
+
 
 def main():
+    global STEPPING
     parser = argparse.ArgumentParser(description="Write the testbench cases into tests/cases.")
     parser.add_argument("runs", nargs="*", help="runs to write, all when none is given")
     parser.add_argument("--out", default=CASE_DIR)
+    parser.add_argument("--stepping", choices=("a", "b"), action="append",
+                        help="stepping of the model, both when none is given")
     arguments = parser.parse_args()
-    names = arguments.runs or list(RUNS)
+    known = set(RUNS).union(*STEPPING_RUNS.values())
+    for name in arguments.runs:
+        if name not in known:
+            parser.error(f"unknown run {name}")
     os.makedirs(arguments.out, exist_ok=True)
-    for name in names:
-        case = RUNS[name]()
-        path = case.write(arguments.out)
-        print(f"{name}: {len(case.stream)} stream entries, {len(case.events)} events, "
-              f"{len(case.words)} words -> {os.path.relpath(path, ROOT)}")
+    for stepping in arguments.stepping or ("a", "b"):
+        STEPPING = stepping
+        runs = dict(RUNS, **STEPPING_RUNS.get(stepping, {}))
+        for name in arguments.runs or list(runs):
+            if name not in runs:
+                continue
+            case = runs[name]()
+            path = case.write(arguments.out)
+            print(f"{case.name}: {len(case.stream)} stream entries, {len(case.events)} events, "
+                  f"{len(case.words)} words -> {os.path.relpath(path, ROOT)}")
 
 
 if __name__ == "__main__":

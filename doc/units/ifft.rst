@@ -47,7 +47,9 @@ registers.
 Port        Dir   Bits     Use
 ==========  ====  =======  ===============================================================
 clk         in    1        ``clk_ifft``, enabled for the whole period when ``desc.active``
-rst_n       in    1        synchronized core reset, active low
+rst_core_n  in    1        core reset port, clears the retiming stage at once
+core_rst_n  in    1        synchronizer output, released through the retiming stage
+scan_mode   in    1        the unit's reset follows ``rst_core_n`` while high
 desc        in    desc_t   ``ib_map`` and ``ib_scr`` are sampled with ``start``
 start       in    1        one-cycle pulse, mapping pass done
 flush       in    1        abort to idle

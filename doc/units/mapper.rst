@@ -55,7 +55,9 @@ the following table. Every output is driven by a register.
 Port            Dir   Bits  Use
 ==============  ====  ====  ===========================================================
 clk             in    1     clk_core, not gated
-rst_n           in    1     synchronized core reset, active low
+rst_core_n      in    1     core reset port, clears the retiming stage at once
+core_rst_n      in    1     synchronizer output, released through the retiming stage
+scan_mode       in    1     the unit's reset follows ``rst_core_n`` while high
 period_start    in    1     first cycle of a sched period
 flush           in    1     abort both engines
 desc_pre        in    149   descriptor of the RS generation stage

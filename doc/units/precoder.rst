@@ -50,7 +50,9 @@ the following table.
 Port        Dir   Bits     Use
 ==========  ====  =======  ===============================================================
 clk         in    1        ``clk_pre``, enabled for the whole period when ``desc_pre.active``
-rst_n       in    1        synchronized core reset, active low
+rst_core_n  in    1        core reset port, clears the retiming stage at once
+core_rst_n  in    1        synchronizer output, released through the retiming stage
+scan_mode   in    1        the unit's reset follows ``rst_core_n`` while high
 desc        in    desc_t   ``n_prb``, ``tw_half``, ``pb_in``, ``pb_scr``, ``pb_end``,
                            sampled with ``start``
 start       in    1        one-cycle pulse, accepted only when idle

@@ -257,8 +257,10 @@ u_ready_seen, u_underrun_seen       read-side status seen in clk_core
 7. Resets and clears
 ====================
 
-Each side has its own asynchronous reset (``core_rst_n``, ``sample_rst_n``)
-and a synchronous clear. The read side is cleared while it sees
+Each side has its own asynchronous reset and a synchronous clear. The
+resets come from the unit's two retiming stages, ``u_rst_core_stage`` on
+clk_core and ``u_rst_sample_stage`` on clk_sample, and reach ulmod_fifo as
+``core_rst_n`` and ``sample_rst_n``. The read side is cleared while it sees
 ``rst_core_n`` low through ``u_core_seen``. The write side is cleared while
 it sees ``rst_sample_n`` low through ``u_sample_seen`` or the read side not
 ready through ``u_ready_seen``. The read side raises ``read_ready`` in the
@@ -268,7 +270,14 @@ holds ``fe_valid`` low and ``fe_iq`` at zero, but leaves ``err_fifo``,
 which only a core reset clears. In ``scan_mode`` both clears are held off,
 and each side follows its own reset port.
 
-The rest of the unit runs on ``core_rst_n`` only. A reset of the sample
+``u_core_seen`` and ``u_sample_seen`` sample the other domain's reset port
+itself, so a reset of one domain reaches the other side without waiting for
+that domain's synchronizer. Each is cleared by the retiming stage of its own
+side, and not by the synchronizer output. Every register of a side,
+observer included, then leaves reset on the same edge, and the observer's
+clear stays inside the unit's region like every other clear of the side.
+
+The rest of the unit runs on the clk_core stage only. A reset of the sample
 domain alone leaves the sequence, the phasor and the cadence running. The
 words of the slots in which the write side is cleared are lost, and writes
 resume with the slot after it has seen ``read_ready``, so the output keeps
@@ -277,9 +286,9 @@ its timing.
 A reset must be long enough that the read side clears before the write
 side, released from a core reset, samples ``read_ready`` again. The read
 side clears at most four clk_sample cycles after ``rst_core_n`` falls, and
-the write side samples ``read_ready`` no earlier than two clk_core cycles
+the write side samples ``read_ready`` no earlier than three clk_core cycles
 after ``rst_core_n`` rises, so a core reset must last at least
-4 x 32.55 - 2 x 9.30 = 111.6 ns. The minimum of section 9 of the interface
+4 x 32.55 - 3 x 9.30 = 102.3 ns. The minimum of section 9 of the interface
 document, four clk_sample cycles, covers it. The same figure covers the
 clearing of the underrun flag before ``err_fifo`` can see it.
 

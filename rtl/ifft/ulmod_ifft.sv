@@ -11,7 +11,9 @@ module ulmod_ifft
   localparam int BANK_AW = (WORDS == 2) ? 9 : 10
 ) (
   input  logic                     clk,
-  input  logic                     rst_n,
+  input  logic                     rst_core_n,
+  input  logic                     core_rst_n,
+  input  logic                     scan_mode,
   input  desc_t                    desc,
   input  logic                     start,
   input  logic                     flush,
@@ -25,6 +27,20 @@ module ulmod_ifft
   output logic [WORDS*BANK_AW-1:0] wr_addr,
   output logic [WORDS*64-1:0]      wr_data
 );
+
+  // --------------------------------------------------------------------------
+  // Reset retiming
+  // --------------------------------------------------------------------------
+
+  logic rst_n;
+
+  ulmod_reset_stage u_rst_stage (
+    .clk        (clk),
+    .rst_port_n (rst_core_n),
+    .rst_sync_n (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_out_n  (rst_n)
+  );
 
   // Read requests for step s leave in cycle s + 1 and return in s + 3. The
   // twiddle exponent for write step w is formed at step w + 4 and the write

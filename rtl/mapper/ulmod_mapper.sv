@@ -7,7 +7,9 @@ module ulmod_mapper
   import ulmod_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_core_n,
+  input  logic        core_rst_n,
+  input  logic        scan_mode,
   input  logic        period_start,
   input  logic        flush,
   input  desc_t       desc_pre,
@@ -27,6 +29,20 @@ module ulmod_mapper
   output logic        rd_done,
   output logic        map_done
 );
+
+  // --------------------------------------------------------------------------
+  // Reset retiming
+  // --------------------------------------------------------------------------
+
+  logic rst_n;
+
+  ulmod_reset_stage u_rst_stage (
+    .clk        (clk),
+    .rst_port_n (rst_core_n),
+    .rst_sync_n (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_out_n  (rst_n)
+  );
 
   // Descriptors are sampled one cycle after period_start, when they hold
   // the new period's values whichever edge advanced them

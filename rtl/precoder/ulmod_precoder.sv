@@ -7,7 +7,9 @@ module ulmod_precoder
   import ulmod_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_core_n,
+  input  logic        core_rst_n,
+  input  logic        scan_mode,
   input  desc_t       desc,
   input  logic        start,
   input  logic        flush,
@@ -27,6 +29,20 @@ module ulmod_precoder
   input  logic        tw_req,
   output logic        tw_gnt
 );
+
+  // --------------------------------------------------------------------------
+  // Reset retiming
+  // --------------------------------------------------------------------------
+
+  logic rst_n;
+
+  ulmod_reset_stage u_rst_stage (
+    .clk        (clk),
+    .rst_port_n (rst_core_n),
+    .rst_sync_n (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_out_n  (rst_n)
+  );
 
   typedef enum logic [1:0] {
     IDLE,

@@ -7,7 +7,9 @@ module ulmod_sched
   import ulmod_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_core_n,
+  input  logic        core_rst_n,
+  input  logic        scan_mode,
 
   input  logic [31:0] s_axis_tdata,
   input  logic        s_axis_tuser,
@@ -45,6 +47,20 @@ module ulmod_sched
   input  logic        err_fifo,
   output logic [3:0]  err_flags
 );
+
+  // --------------------------------------------------------------------------
+  // Reset retiming
+  // --------------------------------------------------------------------------
+
+  logic rst_n;
+
+  ulmod_reset_stage u_rst_stage (
+    .clk        (clk),
+    .rst_port_n (rst_core_n),
+    .rst_sync_n (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_out_n  (rst_n)
+  );
 
   // --------------------------------------------------------------------------
   // Stream input

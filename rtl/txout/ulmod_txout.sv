@@ -26,6 +26,29 @@ module ulmod_txout
   output logic        err_fifo
 );
 
+  // --------------------------------------------------------------------------
+  // Reset retiming, one stage for each domain
+  // --------------------------------------------------------------------------
+
+  logic core_local_rst_n;
+  logic sample_local_rst_n;
+
+  ulmod_reset_stage u_rst_core_stage (
+    .clk        (clk_core),
+    .rst_port_n (rst_core_n),
+    .rst_sync_n (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_out_n  (core_local_rst_n)
+  );
+
+  ulmod_reset_stage u_rst_sample_stage (
+    .clk        (clk_sample),
+    .rst_port_n (rst_sample_n),
+    .rst_sync_n (sample_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_out_n  (sample_local_rst_n)
+  );
+
   logic        item_valid;
   logic        item_sample;
   logic        item_first;
@@ -41,7 +64,7 @@ module ulmod_txout
 
   ulmod_tx_sequencer u_sequencer (
     .clk            (clk_core),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_local_rst_n),
     .period_start   (period_start),
     .tx_start       (tx_start),
     .flush          (flush),
@@ -70,8 +93,8 @@ module ulmod_txout
   logic       slot_data;
   logic       slot_half;
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk_core or negedge core_local_rst_n) begin
+    if (!core_local_rst_n) begin
       item_q[0] <= '0;
       item_q[1] <= '0;
     end else begin
@@ -92,8 +115,8 @@ module ulmod_txout
   logic signed [17:0] cosine;
   logic signed [17:0] sine;
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk_core or negedge core_local_rst_n) begin
+    if (!core_local_rst_n) begin
       sample_valid <= 1'b0;
       sample_real  <= '0;
       sample_imag  <= '0;
@@ -116,7 +139,7 @@ module ulmod_txout
 
   ulmod_tx_phasor u_phasor (
     .clk            (clk_core),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_local_rst_n),
     .reload         (reload),
     .reload_cp_long (reload_cp_long),
     .reload_steps   (reload_steps),
@@ -135,7 +158,7 @@ module ulmod_txout
 
   ulmod_tx_rotator u_rotator (
     .clk        (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_local_rst_n),
     .in_valid   (sample_valid),
     .in_real    (sample_real),
     .in_imag    (sample_imag),
@@ -154,8 +177,8 @@ module ulmod_txout
     .clk_sample   (clk_sample),
     .rst_core_n   (rst_core_n),
     .rst_sample_n (rst_sample_n),
-    .core_rst_n   (core_rst_n),
-    .sample_rst_n (sample_rst_n),
+    .core_rst_n   (core_local_rst_n),
+    .sample_rst_n (sample_local_rst_n),
     .scan_mode    (scan_mode),
     .wr_en        (rotated_valid),
     .wr_data      (rotated),

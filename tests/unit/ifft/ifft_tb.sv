@@ -44,7 +44,9 @@ module ifft_tb
     .LANES (LANES)
   ) u_ifft (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_core_n (rst_n),
+    .core_rst_n (rst_n),
+    .scan_mode  (1'b0),
     .desc    (desc),
     .start   (start),
     .flush   (flush),

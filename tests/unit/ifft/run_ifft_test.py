@@ -90,6 +90,7 @@ def write_vectors(path, cases):
 
 SOURCES = [
     "rtl/ulmod_pkg.sv",
+    "rtl/common/ulmod_reset_stage.sv",
     "rtl/common/ulmod_sram_1024x64.sv",
     "rtl/common/ulmod_sram_512x64.sv",
     "rtl/common/ulmod_ifft_buf.sv",

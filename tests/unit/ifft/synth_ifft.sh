@@ -27,7 +27,7 @@ mkdir -p "$out"
 cd "$root"
 status=0
 
-sources="rtl/ulmod_pkg.sv rtl/ifft/ulmod_ifft_compressor.sv rtl/ifft/ulmod_ifft_booth.sv"
+sources="rtl/ulmod_pkg.sv rtl/common/ulmod_reset_stage.sv rtl/ifft/ulmod_ifft_compressor.sv rtl/ifft/ulmod_ifft_booth.sv"
 sources="$sources rtl/ifft/ulmod_ifft_twiddle.sv rtl/ifft/ulmod_ifft_butterfly.sv"
 sources="$sources rtl/ifft/ulmod_ifft_multiplier.sv rtl/ifft/ulmod_ifft.sv"
 

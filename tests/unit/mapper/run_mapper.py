@@ -299,7 +299,8 @@ def write_stimulus(periods, directory):
 # -----------------------------------------------------------------------------
 
 def build_bench():
-    sources = [os.path.join(ROOT, "rtl", "ulmod_pkg.sv")]
+    sources = [os.path.join(ROOT, "rtl", "ulmod_pkg.sv"),
+               os.path.join(ROOT, "rtl", "common", "ulmod_reset_stage.sv")]
     mapper_dir = os.path.join(ROOT, "rtl", "mapper")
     sources += sorted(os.path.join(mapper_dir, f) for f in os.listdir(mapper_dir)
                       if f.endswith(".sv"))

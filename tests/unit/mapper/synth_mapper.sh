@@ -26,7 +26,7 @@ cd "$root"
 netlist=$out/ulmod_mapper.v
 rm -f "$netlist" "$out/mapped.txt" "$out/timing.log"
 
-sources="rtl/ulmod_pkg.sv"
+sources="rtl/ulmod_pkg.sv rtl/common/ulmod_reset_stage.sv"
 for name in divider gold prime_gap sincos_table short12 short24 sincos phase \
             hopping zc_setup srs_position rsgen align pass; do
   sources="$sources rtl/mapper/ulmod_map_$name.sv"

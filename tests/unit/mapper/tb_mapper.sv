@@ -51,7 +51,9 @@ module tb_mapper;
 
   ulmod_mapper u_dut (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_core_n   (rst_n),
+    .core_rst_n   (rst_n),
+    .scan_mode    (1'b0),
     .period_start (period_start),
     .flush        (flush),
     .desc_pre     (desc_pre),

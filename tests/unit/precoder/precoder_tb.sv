@@ -55,7 +55,9 @@ module precoder_tb;
 
   ulmod_precoder dut (
     .clk        (clk_pre),
-    .rst_n      (rst_n),
+    .rst_core_n (rst_n),
+    .core_rst_n (rst_n),
+    .scan_mode  (1'b0),
     .desc       (desc),
     .start      (start),
     .flush      (flush),

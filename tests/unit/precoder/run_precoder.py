@@ -27,6 +27,7 @@ FULL = 32767
 
 SOURCES = [
     "rtl/ulmod_pkg.sv",
+    "rtl/common/ulmod_reset_stage.sv",
     "rtl/common/ulmod_sram_1024x64.sv",
     "rtl/common/ulmod_sram_1024x32.sv",
     "rtl/precoder/ulmod_range_det.sv",

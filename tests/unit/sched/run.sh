@@ -12,7 +12,7 @@ cd "$root"
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --top-module ulmod_sched_tb -Mdir "$out/obj" \
-  rtl/ulmod_pkg.sv rtl/common/ulmod_reset_sync.sv rtl/sched/*.sv \
+  rtl/ulmod_pkg.sv rtl/common/ulmod_reset_sync.sv rtl/common/ulmod_reset_stage.sv rtl/sched/*.sv \
   tests/unit/sched/ulmod_sched_tb.sv > "$out/build.log" 2>&1
 
 status=0

@@ -57,7 +57,9 @@ module ulmod_sched_tb;
 
   ulmod_sched dut (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_core_n    (rst_async_n),
+    .core_rst_n    (rst_n),
+    .scan_mode     (1'b0),
     .s_axis_tdata  (tdata),
     .s_axis_tuser  (tuser),
     .s_axis_tlast  (tlast),
@@ -391,6 +393,8 @@ module ulmod_sched_tb;
     rst_async_n = 1'b0;
     repeat (low_cycles) @(negedge clk);
     #1 rst_async_n = 1'b1;
+    // A strobe counts from cycle e + 2 after the first edge e with the port high
+    @(negedge clk);
   endtask
 
   // Strobes at the nominal grid with the given displacements (cycles)
@@ -426,7 +430,7 @@ module ulmod_sched_tb;
       #0.1;
       edges++;
     end
-    check(edges == 3, $sformatf("tready rises at cycle e+2 (edges %0d)", edges));
+    check(edges == 4, $sformatf("tready rises at cycle e+3 (edges %0d)", edges));
 
     // Twiddles and two subframes of data, a third without PUSCH
     push_nop();

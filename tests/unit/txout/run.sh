@@ -19,7 +19,7 @@ python3 tests/unit/txout/make_vectors.py "$out/vectors" || exit 1
 verilator --binary --timing --timescale 1ps/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique \
   -Mdir "$out/obj" --top-module txout_tb -o txout_tb \
-  rtl/ulmod_pkg.sv rtl/common/ulmod_sync.sv rtl/common/ulmod_reset_sync.sv \
+  rtl/ulmod_pkg.sv rtl/common/ulmod_sync.sv rtl/common/ulmod_reset_sync.sv rtl/common/ulmod_reset_stage.sv \
   rtl/txout/ulmod_tx_multiplier.sv rtl/txout/ulmod_tx_phasor.sv rtl/txout/ulmod_tx_rotator.sv \
   rtl/txout/ulmod_tx_sequencer.sv rtl/txout/ulmod_fifo.sv rtl/txout/ulmod_txout.sv \
   tests/unit/txout/txout_tb.sv > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }

@@ -12,7 +12,7 @@ liberty="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p
 mkdir -p "$out"
 cd "$root"
 
-sources="rtl/ulmod_pkg.sv rtl/common/ulmod_sync.sv
+sources="rtl/ulmod_pkg.sv rtl/common/ulmod_sync.sv rtl/common/ulmod_reset_stage.sv
   rtl/txout/ulmod_tx_multiplier.sv rtl/txout/ulmod_tx_phasor.sv rtl/txout/ulmod_tx_rotator.sv
   rtl/txout/ulmod_tx_sequencer.sv rtl/txout/ulmod_fifo.sv rtl/txout/ulmod_txout.sv"
 

@@ -171,6 +171,7 @@ module txout_tb;
 
   longint cycle = 0;
   logic   core_rst_q = 1'b0;
+  logic   core_stage_q = 1'b0;
   logic   restart_now;
   logic   restart_armed = 1'b0;
   logic   sched_on = 1'b0;
@@ -206,14 +207,16 @@ module txout_tb;
     return value;
   endfunction
 
-  // A restart after a core reset comes in the first cycle out of reset
-  assign restart_now  = restart_armed & core_rst_n & ~core_rst_q;
+  // A restart after a core reset comes in the first cycle out of reset, one
+  // cycle after the synchronizer output, when the unit's reset stage releases
+  assign restart_now  = restart_armed & core_rst_q & ~core_stage_q;
   assign tx_start     = tx_start_reg | restart_now;
   assign period_start = period_start_reg | restart_now;
 
   always_ff @(posedge clk_core) begin
     cycle      <= cycle + 1;
     core_rst_q <= core_rst_n;
+    core_stage_q <= core_rst_q;
   end
 
   always @(posedge clk_core) begin
