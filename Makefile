@@ -61,7 +61,7 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only coverage --out $(BUILD)/signoff/coverage
 
 function:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 # -----------------------------------------------------------------------------
 # Physical flow
@@ -71,6 +71,7 @@ function:
 -include flow/backend.mk
 -include scripts/checks.mk
 -include scripts/flow_gates.mk
+-include eco/eco.mk
 
 PLACED_ODB   ?= $(BUILD)/ulmod/placed.odb
 
