@@ -66,6 +66,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 9300
 
 export SYNTH_HDL_FRONTEND = slang
 
+# The flow's own script keeps every register of the RTL in the netlist under
+# its own name, with register arrays by word and state machines as written
+export SYNTH_SCRIPT = $(ULMOD_ROOT)/flow/synth.tcl
+
 # The speed script gives slow logic on this kit, and ABC's buffers are
 # removed again at the floorplan
 export ABC_AREA           = 1

@@ -47,7 +47,7 @@ SETTINGS = IFFT_LANES=$(IFFT_LANES) DIE_AREA=$(subst $() ,_,$(strip $(DIE_AREA))
 # ----------------------------------------------------------------------------
 
 $(HASH_DIR)/synth.sha: FORCE
-	$(call content_hash,$(VERILOG_FILES) $(FLOW_DIR)/config.mk,$(SETTINGS))
+	$(call content_hash,$(VERILOG_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.tcl,$(SETTINGS))
 
 $(SYNTH_NETLIST): $(HASH_DIR)/synth.sha
 	rm -rf $(ORFS_WORK)
