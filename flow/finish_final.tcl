@@ -41,15 +41,10 @@ write_verilog -remove_cells $::env(FILLER_CELLS) [file join $final_dir ulmod.v]
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
-read_built_constraints -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef [file join $final_dir ulmod.spef]
-
 # The timer counts the extracted parasitics only once they are read back
-foreach corner {slow fast} {
-  read_spef -corner $corner [file join $final_dir ulmod.spef]
-}
+set spefs [extract_corners $::env(STAGE_OUTPUT) [file join $final_dir ulmod]]
+read_built_constraints -placement
+read_corner_spefs $spefs
 
 timing_figures
 clock_figures

@@ -26,6 +26,7 @@ report_checks -path_delay max -scenes [sta::find_scenes slow] -group_path_count 
 report_checks -path_delay max -scenes [sta::find_scenes fast] -group_path_count 1 > [report_file place_paths_fast.txt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file place_electrical.txt]
 check_setup -verbose > [report_file place_check_setup.txt]
+write_endpoint_slacks [report_file place_endpoints.tsv]
 
 # The figures above include the flow's own scan_en paths, which sign-off
 # holds by case analysis. The functional mode is reported beside them.

@@ -51,9 +51,9 @@ if {[dict get $::stage_figures router_violations] > 0} {
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
+set spefs [extract_corners $::env(STAGE_OUTPUT) [stage_file extracted]]
 read_built_constraints -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_corner_spefs $spefs
 
 timing_figures
 clock_figures

@@ -9,36 +9,12 @@ source [file join $::env(FLOW_DIR) route_report.tcl]
 # extract_parasitics alone leaves the timer on its estimates: the routed
 # parasitics count only once they are read back from the SPEF. Read so,
 # the routed layout of 890f141 missed setup by 1.36 ns where the estimate
-# had shown +0.18 ns. Extraction also rewrites the router's patches in the
-# database it runs on (16,593 Metal2 minimum-area markers in the written
-# layout, and DRT-1010 on non-orthogonal wires in a later route), so it
-# runs in a session of its own on a written database. A net that repair
-# left without pins gets an empty connection list in the SPEF, which the
-# timer cannot read, so that session drops such nets first.
+# had shown +0.18 ns. The extraction runs in a session of its own
+# (extract_corners in common.tcl).
 proc extracted_timing {database} {
-  set spef [stage_file extracted.spef]
-  set script [stage_file extract.tcl]
-  set channel [open $script w]
-  puts $channel "read_db $database"
-  puts $channel {foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-      odb::dbNet_destroy $net
-    }
-  }}
-  puts $channel "define_process_corner -ext_model_index 0 X"
-  puts $channel "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
-  puts $channel "write_spef $spef"
-  close $channel
-  file delete -force $spef
-  exec openroad -no_init -no_splash -threads 4 -exit $script > [stage_file extract.log] 2>@1
-  if {![file exists $spef]} {
-    error "route_eco: extraction of $database wrote no SPEF"
-  }
-
+  set spefs [extract_corners $database [stage_file extracted]]
   read_built_constraints -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+  read_corner_spefs $spefs
 }
 
 proc worst_slacks {} {
@@ -200,7 +176,7 @@ proc open_nets {spef} {
 figure eco_rejected 0
 if {$needed} {
   if {[catch {extracted_timing $::env(STAGE_OUTPUT)} message]} {
-    set opens [open_nets [stage_file extracted.spef]]
+    set opens [open_nets [stage_file extracted_slow.spef]]
     puts "route_eco: the routed ECO cannot be timed ($message), $opens nets without connections; rejected"
     figure eco_rejected 1
     figure eco_open_nets $opens

@@ -37,7 +37,7 @@ proc set_route_adjustments {} {
 # register arrival, which needs wire parasitics before the SDC is read
 proc read_built_constraints {parasitics} {
   set ::clock_tree_built 1
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_corner_rc
   estimate_parasitics $parasitics
   read_flow_constraints
   set_propagated_clock [all_clocks]
@@ -171,6 +171,7 @@ proc timing_figures {} {
   report_checks -path_delay min -scenes [sta::find_scenes slow] -group_path_count 1 \
     -format full_clock_expanded > [stage_file hold_slow.txt]
   report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_file electrical.txt]
+  write_endpoint_slacks [stage_file endpoints.tsv]
 }
 
 proc cell_figures {} {
