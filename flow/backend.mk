@@ -46,7 +46,11 @@ export CLOCK_TRUNK_STEP = 400
 # SRAM clock pins lead the mean register arrival at the slow corner
 export SRAM_CLOCK_LEAD = 0.30
 
-export SETUP_REPAIR_MARGIN = 0.10
+# Setup margin of the repairs after the tree and at global route. On the
+# layout of e67a89f the worst endpoints read 1.2 ns better at global route
+# than routed; with the repairs' own slew and load limits (common.tcl) the
+# rest is left to this margin and the routed-layout ECO.
+export SETUP_REPAIR_MARGIN = 0.30
 export HOLD_REPAIR_MARGIN  = 0.10
 
 # Margins of the repair on the routed layout's extracted parasitics
