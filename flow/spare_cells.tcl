@@ -216,15 +216,33 @@ proc tree_nets {root} {
   return $nets
 }
 
-foreach {role name} [list reset core_rst_n enable scan_en clock $::env(SPARE_CLOCK)] {
+foreach {role name} [list enable scan_en clock $::env(SPARE_CLOCK)] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "spare_cells: no net $name"
   }
   dict set roots $role $net
 }
-set reset_nets  [tree_nets [dict get $roots reset]]
 set enable_nets [tree_nets [dict get $roots enable]]
+
+# The core reset reaches the registers through one retiming stage per unit,
+# each followed by its scan-mode bypass multiplexer, whose output is the
+# root of that unit's tree
+set reset_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {(^|[./])u_rst_(stage|top|core_stage)\.stage_q} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[$load getMaster] getName]]} {
+      set reset_nets [dict merge $reset_nets [tree_nets [[$load findITerm X] getNet]]]
+    }
+  }
+}
+if {[dict size $reset_nets] == 0} {
+  error "spare_cells: no core reset tree below the unit stages"
+}
 
 set bucket [expr {100.0 * $dbu}]
 set donors [dict create]
