@@ -27,6 +27,15 @@ foreach module $::env(SYNTH_KEEP_MODULES) {
 # a constant-address array (tx_rd_buf_q[1] became bits 2 and 3 of
 # tx_rd_buf_q[0]) and move the address register of a case table behind it.
 yosys proc
+
+# A register's bits must keep the name they are declared with. Flattened,
+# each also aliases the input port of the block it feeds, and the name
+# chosen for the alias came first in order: the FIFO's wr_gray became
+# g_wr_sync[0].u_wr_sync.d. Split to bits and marked here, the declared
+# wires win.
+splitnets
+setattr -set register_output 1 t:*dff* %co:+[Q] w:* %i
+
 memory_collect
 memory_map
 opt_clean
