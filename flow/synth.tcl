@@ -34,7 +34,7 @@ yosys proc
 # g_wr_sync[0].u_wr_sync.d. Split to bits and marked here, the declared
 # wires win.
 splitnets
-setattr -set register_output 1 t:*dff* %co:+[Q] w:* %i
+setattr -set register_output 1 t:*dff* {%co:+[Q]} w:* %i
 
 memory_collect
 memory_map
