@@ -122,7 +122,8 @@ set write_sync    [registers_named "${fifo}g_wr_sync${bit}\\.u_wr_sync\\.stage1_
 set read_pointer  [registers_named "${fifo}rd_gray${bit}${flop}"]
 set read_sync     [registers_named "${fifo}g_rd_sync${bit}\\.u_rd_sync\\.stage1_q${flop}"]
 set words         [registers_named "${fifo}mem${bit}${bit}${flop}"]
-set word_capture  [registers_named "${fifo}fe_iq${bit}${flop}"]
+# The output register is named after txout's fe_iq port, which it drives
+set word_capture  [registers_named "u_txout/fe_iq${bit}${flop}"]
 set status        [registers_named "${fifo}(read_ready|underrun)${flop}"]
 set status_sync   [registers_named "${fifo}u_(ready|underrun)_seen\\.stage1_q${flop}"]
 

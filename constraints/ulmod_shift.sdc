@@ -93,7 +93,8 @@ set write_sync    [shift_registers "${fifo}g_wr_sync${bit}\\.u_wr_sync\\.stage1_
 set read_pointer  [shift_registers "${fifo}rd_gray${bit}${flop}"]
 set read_sync     [shift_registers "${fifo}g_rd_sync${bit}\\.u_rd_sync\\.stage1_q${flop}"]
 set words         [shift_registers "${fifo}mem${bit}${bit}${flop}"]
-set word_capture  [shift_registers "${fifo}fe_iq${bit}${flop}"]
+# The output register is named after txout's fe_iq port, which it drives
+set word_capture  [shift_registers "u_txout/fe_iq${bit}${flop}"]
 set status        [shift_registers "${fifo}(read_ready|underrun)${flop}"]
 set status_sync   [shift_registers "${fifo}u_(ready|underrun)_seen\\.stage1_q${flop}"]
 

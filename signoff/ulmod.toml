@@ -84,7 +84,7 @@ reason = "Gray-coded pointers and single-bit status flags, each through two stag
 [[crossing]]
 scheme = "qualified"
 from   = ["u_txout.u_fifo.mem"]
-to     = ["u_txout.u_fifo.fe_iq"]
+to     = ["u_txout.fe_iq"]
 reason = "FIFO words, read only where the synchronized write pointer shows them written"
 
 # -----------------------------------------------------------------------------
