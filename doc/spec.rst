@@ -342,17 +342,31 @@ double-width, double-spacing rule to the centre of its registers. Insertion
 delay is aimed at 2.2 ns at the slow corner, within the 2.7 ns that the
 neighbours are built to, with skew within 0.6 ns. Leaf clusters hold at most
 8 sinks because of the kit's fanout limit. The tree builder is given
-clusters of 6, which keeps leaf wires short and leaves room on the tree
-nets for the SRAM clock taps. The spare flops join the tree as sinks.
+clusters of 6, which keeps leaf wires short and leaves room on each leaf
+for a spare flop and an SRAM clock tap. The spare flops are kept off the
+clock while the trees are built. Each is then connected to a leaf that
+drives working registers and still has room, so that no spare flop has a
+leaf of its own, and an ungated leaf keeps one place for an SRAM tap. A
+spare flop takes the clock of the registers around it, gated or not, so a
+spare flop among the precoder or IFFT registers is clocked only while that
+unit's gate is enabled, and in scan shift.
 
 Spare cells are placed after global placement so that no standard-cell site
 is more than 60 um from a group. A group holds one scan flop on the core
 clock tree and a scan chain, a NAND2, a NOR2, two inverters, a MUX2, a tie
 cell and an antenna diode (about 120 um2). Groups stand in staggered
-rows, four in channel B, three in channel A and five in each of the free
-areas, spaced for a reach of 51 um. At the spare stage 331 groups hold
-3.6% of the standard-cell area. The margin over 3% is for the cells that
-the tree and repair add, since the share is measured on the final layout.
+rows across each free area of the rows, four in each channel and six in
+each of the top west area, the opening and the east end. The rows are laid
+out for a reach of 50 um, and the 10 um margin covers the groups moved off
+the mouth blockages and in from the row ends. Every cell of a group but the
+flop is fixed where it is placed, so legalization in later stages cannot
+carry a site past the limit. The flop stays movable because repair may
+resize it. At the spare stage 335 groups on a pitch of 91 um hold 3.66% of
+the standard-cell area, and 3.34% once the tree and its repair are built.
+The margin over 3% is for the cells that routing and the routed-layout ECO
+still add, since the share is measured on the final layout. The spare area
+of about 40,000 um2 takes 2.3 points of the utilization, and the margin
+over 3% about 0.2.
 
 During global placement the mapper is fenced to the middle opening and
 txout to the east end of channel A, and every SRAM read register is held in

@@ -145,7 +145,10 @@ export FENCE_DENSITY = 0.70
 # specification's 3% because the tree, hold repair and antennas add to the
 # area after this stage.
 export SPARE_AREA_SHARE   = 0.036
-export SPARE_REACH        = 60.0
+
+# Reach that the groups are laid out for, 10 um short of the specification's
+# 60 um for the shifts off the mouth blockages and the row ends
+export SPARE_REACH        = 50.0
 export SPARE_CLOCK        = clk_core
 
 # ----------------------------------------------------------------------------

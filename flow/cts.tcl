@@ -377,11 +377,16 @@ foreach inst [$block getInsts] {
 set core_net [[$block findBTerm clk_core] getNet]
 set sample_net [[$block findBTerm clk_sample] getNet]
 
-# Spare flops stay on clk_core and join its region trees, so that the tree
-# builder gives the lone ones leaf buffers of their own and balances them.
-# Joined to the nearest leaf after the tree, groups in the IFFT's part of
-# the top row, where every leaf nearby is gated, hung on leaves up to 850 um
-# away (0.32 ns of slew at the typical corner).
+# The spare flops come off the clock while the trees are built. As sinks
+# of the tree, 83 of them got leaves of their own, and one hung straight on
+# a tree buffer 1.2 mm away.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[0-9]+_flop$} [$inst getName]]} {
+    lappend spare_flops $inst
+    [$inst findITerm CLK] disconnect
+  }
+}
 
 set gates {}
 foreach iterm [net_loads $core_net] {
@@ -458,6 +463,115 @@ foreach net [clock_tree_nets] {
     split_wide_clock_net $net
   }
 }
+
+# ----------------------------------------------------------------------------
+# Spare flop leaves
+# ----------------------------------------------------------------------------
+
+# A leaf is a tree net of clk_core that drives a working register, gated or
+# not, so that a spare flop takes the clock of the logic around it. An
+# ungated leaf keeps one place under the fanout limit for an SRAM clock tap.
+set ungated [dict create]
+foreach net [clock_tree_nets clk_core 0] {
+  dict set ungated $net 1
+}
+set leaves [dict create]
+set room [dict create]
+foreach net [clock_tree_nets clk_core] {
+  set points {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend points [box_centre [$inst getBBox]]
+    if {[$iterm isInputSignal] && ![[$inst getMaster] isBlock] &&
+        ![string match sg13g2_buf_* [[$inst getMaster] getName]] && ![is_gate $inst]} {
+      incr registers
+    }
+  }
+  set limit [expr {[dict exists $ungated $net] ? 7 : 8}]
+  if {$registers && [load_count $net] < $limit} {
+    dict set leaves $net $points
+    dict set room $net [expr {$limit - [load_count $net]}]
+  }
+}
+
+# Leaves within 400 um of each flop, nearest first
+set candidates [dict create]
+foreach flop $spare_flops {
+  lassign [box_centre [$flop getBBox]] x y
+  set near {}
+  dict for {net points} $leaves {
+    set distance 1e18
+    foreach point $points {
+      set distance [expr {min($distance, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+    }
+    if {$distance <= 400 * $dbu} {
+      lappend near [list $distance $net]
+    }
+  }
+  dict set candidates $flop [lsort -real -index 0 $near]
+}
+
+# A leaf has room for one flop or two, and the nearest leaves of
+# neighbouring flops are often the same. Flops are matched to leaves within
+# a radius that grows by 20 um, and a flop already matched may move to
+# another leaf within the radius to make room.
+proc match_flop {flop radius} {
+  foreach candidate [dict get $::candidates $flop] {
+    lassign $candidate distance net
+    if {$distance > $radius} break
+    if {[dict exists $::visited $net]} continue
+    dict set ::visited $net 1
+    if {[llength [dict get $::taken $net]] < [dict get $::room $net]} {
+      dict lappend ::taken $net $flop
+      dict set ::matched $flop [list $net $distance]
+      return 1
+    }
+    foreach other [dict get $::taken $net] {
+      if {[match_flop $other $radius]} {
+        set others [dict get $::taken $net]
+        set position [lsearch -exact $others $other]
+        dict set ::taken $net [lreplace $others $position $position $flop]
+        dict set ::matched $flop [list $net $distance]
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set taken [dict create]
+dict for {net points} $leaves {
+  dict set taken $net {}
+}
+set matched [dict create]
+for {set radius [expr {20 * $dbu}]} {$radius <= 400 * $dbu && [dict size $matched] < [llength $spare_flops]} {incr radius [expr {20 * $dbu}]} {
+  foreach flop $spare_flops {
+    if {![dict exists $matched $flop]} {
+      set visited [dict create]
+      match_flop $flop $radius
+    }
+  }
+}
+
+set farthest 0
+set beyond 0
+foreach flop $spare_flops {
+  if {![dict exists $matched $flop]} {
+    error "no clock leaf with room within 400 um of [$flop getName]"
+  }
+  lassign [dict get $matched $flop] net distance
+  [$flop findITerm CLK] connect $net
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > 50 * $dbu} {
+    incr beyond
+  }
+}
+puts [format "Spare flops: %d on leaves, %d over 50 um and the farthest %.1f um from a pin of its leaf" \
+  [llength $spare_flops] $beyond [expr {$farthest / double($dbu)}]]
+
+# Buffer insertion refuses to start on stale parasitics
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Trunks

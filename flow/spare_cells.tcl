@@ -5,9 +5,8 @@
 
 source [file join $::env(FLOW_DIR) common.tcl]
 
-set dbu  [$block getDbUnitsPerMicron]
-set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
-set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # ----------------------------------------------------------------------------
 # Ties by place
@@ -115,28 +114,29 @@ set wanted [expr {int(ceil($::env(SPARE_AREA_SHARE) * $cell_area / $group_area))
 # Free areas
 # ----------------------------------------------------------------------------
 
-set macros [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [regexp {^(u_prec_buf[0-2]|u_ifft_buf[0-2]|u_twiddle)[./]} [$inst getName] -> role]} {
-    dict set macros $role [$inst getBBox]
+# Touching rows of equal extent merge into one rectangle, so that the
+# areas hold every site whatever the macro rows
+set spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set areas {}
+foreach span [lsort -integer -index 1 $spans] {
+  lassign $span left bottom right top
+  set merged 0
+  for {set index 0} {$index < [llength $areas]} {incr index} {
+    lassign [lindex $areas $index] lx ly ux uy
+    if {$lx == $left && $ux == $right && $uy == $bottom} {
+      lset areas $index 3 $top
+      set merged 1
+      break
+    }
+  }
+  if {!$merged} {
+    lappend areas $span
   }
 }
-if {[dict size $macros] != 7} {
-  error "spare_cells: found [dict size $macros] of the seven SRAMs"
-}
-proc edge {role side} {
-  return [[dict get $::macros $role] $side]
-}
-
-# Both channels, the free west end of the top row, the middle opening and
-# the free east end of the bottom row, each short of the halos
-set areas [list \
-  channel_b [$core xMin] [expr {[edge u_prec_buf0 yMax] + $halo}] [$core xMax] [expr {[edge u_prec_buf2 yMin] - $halo}] \
-  channel_a [$core xMin] [expr {[edge u_ifft_buf2 yMax] + $halo}] [$core xMax] [expr {[edge u_ifft_buf0 yMin] - $halo}] \
-  top_west  [$core xMin] [expr {[edge u_ifft_buf0 yMin] - $halo}] [expr {[edge u_ifft_buf0 xMin] - $halo}] [$core yMax] \
-  opening   [expr {[edge u_prec_buf2 xMax] + $halo}] [expr {[edge u_prec_buf2 yMin] - $halo}] \
-            [expr {[edge u_ifft_buf2 xMin] - $halo}] [expr {[edge u_prec_buf2 yMax] + $halo}] \
-  east_end  [expr {[edge u_twiddle xMax] + $halo}] [$core yMin] [$core xMax] [expr {[edge u_twiddle yMax] + $halo}]]
 
 # ----------------------------------------------------------------------------
 # Staggered rows of groups
@@ -145,26 +145,33 @@ set areas [list \
 # Groups stand in rows along each area, every other row shifted by half the
 # pitch, and the rows that are not shifted reach both ends of the area. For
 # a pitch p and a reach r the rows may lie up to a = sqrt(r^2 - p^2/4) from
-# an edge and up to a + sqrt(a^2 + p^2/4) apart. The reach is taken 15%
-# short of the limit, since legalization moves the cells of a group by a
-# few microns. The pitch is the widest that gives the groups their share of
-# the area.
-set reach [expr {0.85 * $::env(SPARE_REACH) * $dbu}]
+# an edge and up to a + sqrt(a^2 + p^2/4) apart. The count does not fall
+# steadily with the pitch, so every pitch down to half the reach is tried,
+# and the one that gives the groups their share with the fewest groups is
+# kept. An area narrower than the flop takes no group.
+set reach [expr {$::env(SPARE_REACH) * $dbu}]
+set flop_width [[dict get $masters flop] getWidth]
 
 proc lattice {pitch} {
-  global areas reach
+  global areas reach flop_width
   set edge_gap [expr {sqrt($reach * $reach - $pitch * $pitch / 4.0)}]
   set row_gap  [expr {$edge_gap + sqrt($edge_gap * $edge_gap + $pitch * $pitch / 4.0)}]
   set points {}
-  foreach {name lx ly ux uy} $areas {
+  set index 0
+  foreach area $areas {
+    lassign $area lx ly ux uy
     set height [expr {$uy - $ly}]
     set width  [expr {$ux - $lx}]
+    if {$width < $flop_width} {
+      incr index
+      continue
+    }
     if {$height <= 2.0 * $edge_gap} {
       set rows 1
     } else {
       set rows [expr {int(ceil(($height - 2.0 * $edge_gap) / $row_gap)) + 1}]
     }
-    set columns [expr {max(1, int(ceil($width / $pitch)))}]
+    set columns [expr {max(1, int(ceil(double($width) / $pitch)))}]
     set step_x [expr {$width / double($columns)}]
     for {set row 0} {$row < $rows} {incr row} {
       if {$rows == 1} {
@@ -174,28 +181,37 @@ proc lattice {pitch} {
       }
       set shift [expr {$row % 2 == 0 ? 0.5 : 0.0}]
       for {set column 0} {$column + $shift <= $columns} {incr column} {
-        set x [expr {min(round($lx + ($column + $shift) * $step_x), $ux - 1)}]
-        lappend points [list $name $x [expr {round($y)}]]
+        set x [expr {round($lx + ($column + $shift) * $step_x)}]
+        lappend points [list $index $x [expr {round($y)}]]
       }
     }
+    incr index
   }
   return $points
 }
 
-set pitch [expr {int(1.9 * $reach)}]
-set step  [expr {round(1.0 * $dbu)}]
-while {[llength [set points [lattice $pitch]]] < $wanted} {
-  incr pitch -$step
+set step [expr {round(1.0 * $dbu)}]
+set best {}
+for {set pitch [expr {int(1.9 * $reach)}]} {$pitch > $reach / 2} {incr pitch -$step} {
+  set count [llength [lattice $pitch]]
+  if {$count >= $wanted && ($best eq "" || $count < [lindex $best 1])} {
+    set best [list $pitch $count]
+  }
 }
+if {$best eq ""} {
+  error "spare_cells: no pitch gives $wanted groups"
+}
+set pitch [lindex $best 0]
+set points [lattice $pitch]
 
 # ----------------------------------------------------------------------------
 # Nets the spare flops join
 # ----------------------------------------------------------------------------
 
 # Each spare flop takes its reset and scan enable from the nearest working
-# register on the core reset and on scan_en, so both stay local leaves; the
-# clock joins clk_core, where the tree builder gives it a leaf of its own
-# neighbours.
+# register on the core reset and on scan_en, so both stay local leaves. The
+# clock joins clk_core until the tree stage moves it to a leaf of nearby
+# working registers.
 proc tree_nets {root} {
   set nets [dict create]
   set queue [list $root]
@@ -325,32 +341,51 @@ proc place_cell {inst row x} {
 # ----------------------------------------------------------------------------
 
 # The legalizer keeps cells out of the mouth blockages altogether, so a
-# group that would stand on one is moved to the nearer side of it
+# group whose pair of rows would touch one is moved to the nearer side
 proc clear_of_blockages {x y} {
-  set span [expr {round(2 * 3.78 * $::dbu)}]
+  set lower [row_at $x $y]
+  if {$lower eq "NULL"} {
+    return $y
+  }
+  set bottom [[$lower getBBox] yMin]
+  set top [expr {$bottom + 2 * $::row_height}]
   foreach blockage [$::block getBlockages] {
     set box [$blockage getBBox]
-    if {$x < [$box xMin] || $x > [$box xMax] || $y + $span < [$box yMin] || $y > [$box yMax]} {
+    if {$x < [$box xMin] || $x > [$box xMax] || $top <= [$box yMin] || $bottom >= [$box yMax]} {
       continue
     }
     if {$y - [$box yMin] < [$box yMax] - $y} {
-      set y [expr {[$box yMin] - $span - 1}]
+      set y [expr {[$box yMin] - 2 * $::row_height - 1}]
     } else {
-      set y [expr {[$box yMax] + 1}]
+      set y [expr {[$box yMax] + $::row_height}]
     }
   }
   return $y
 }
 
+# A point is the centre of its group's cells. The flop takes the lower row
+# of the pair and seven cells the upper one, so the pair is taken below the
+# point by the rise of that centre over the lower row.
+set width 0
+set rise 0.0
+foreach {role cell row} $contents {
+  if {$row == 1} {
+    incr width [[dict get $masters $role] getWidth]
+  }
+  set rise [expr {$rise + ($row + 0.5) * $row_height}]
+}
+set rise [expr {$rise / ([llength $contents] / 3)}]
+set half [expr {max($flop_width, $width) / 2}]
+
 set serial 0
 set spare_area 0.0
 set untouched {}
 foreach point $points {
-  lassign $point name x y
-  set y [clear_of_blockages $x $y]
+  lassign $point area x y
+  set y [clear_of_blockages $x [expr {round($y - $rise + $row_height / 2.0)}]]
   set lower [row_at $x $y]
   if {$lower eq "NULL"} {
-    error "spare_cells: no row under ($x $y) in $name"
+    error "spare_cells: no row under ($x $y) in area $area"
   }
   set upper [row_at $x [expr {[[$lower getBBox] yMax] + 1}]]
   if {$upper eq "NULL"} {
@@ -358,8 +393,12 @@ foreach point $points {
     set lower [row_at $x [expr {[[$upper getBBox] yMin] - 1}]]
   }
   if {$lower eq "NULL"} {
-    error "spare_cells: no pair of rows at ($x $y) in $name"
+    error "spare_cells: no pair of rows at ($x $y) in area $area"
   }
+
+  # Whole group within both rows
+  set x [expr {max($x, [[$lower getBBox] xMin] + $half, [[$upper getBBox] xMin] + $half)}]
+  set x [expr {min($x, [[$lower getBBox] xMax] - $half, [[$upper getBBox] xMax] - $half)}]
 
   set prefix "spare_${serial}"
   set cells [dict create]
@@ -369,13 +408,7 @@ foreach point $points {
 
   # Flop on one row, gates side by side on the other, centred on the point
   set flop [dict get $cells flop]
-  place_cell $flop $lower [expr {$x - [[$flop getMaster] getWidth] / 2}]
-  set width 0
-  foreach {role cell row} $contents {
-    if {$row == 1} {
-      incr width [[dict get $masters $role] getWidth]
-    }
-  }
+  place_cell $flop $lower [expr {$x - $flop_width / 2}]
   set left [expr {$x - $width / 2}]
   foreach {role cell row} $contents {
     if {$row == 1} {
@@ -415,10 +448,13 @@ foreach point $points {
 
 # global_connect passes over dont_touch cells, so the supplies are joined
 # first. The flops stay free, since a dont_touch register stops the tree
-# builder.
+# builder and repair may resize them. The other cells are also fixed where
+# they stand. Left to the legalizer, groups moved by up to 19 um in the tree
+# stage and carried sites past the 60 um limit.
 global_connect
 foreach inst $untouched {
   $inst setDoNotTouch 1
+  $inst setPlacementStatus FIRM
 }
 
 # ----------------------------------------------------------------------------
@@ -430,15 +466,19 @@ puts $report [format "%-30s %d" "groups" $serial]
 puts $report [format "%-30s %.1f" "group area um2" $group_area]
 puts $report [format "%-30s %.1f" "spare area um2" $spare_area]
 puts $report [format "%-30s %.2f" "share of cell area percent" [expr {100.0 * $spare_area / $cell_area}]]
+puts $report [format "%-30s %.1f" "reach um" [expr {$reach / double($dbu)}]]
 puts $report [format "%-30s %.1f" "pitch um" [expr {$pitch / double($dbu)}]]
-foreach {name lx ly ux uy} $areas {
+set index 0
+foreach area $areas {
   set count 0
   foreach point $points {
-    if {[lindex $point 0] eq $name} {
+    if {[lindex $point 0] == $index} {
       incr count
     }
   }
-  puts $report [format "%-30s %d" "groups in $name" $count]
+  set corners [lmap value $area {expr {round($value / double($dbu))}}]
+  puts $report [format "%-30s %d" [format "groups in %d %d to %d %d" {*}$corners] $count]
+  incr index
 }
 close $report
 
