@@ -34,6 +34,7 @@ Output                         ulmod_txout      cyclic prefix, half-subcarrier r
    :maxdepth: 1
 
    interface
+   integration
    units/sched
    units/precoder
    units/mapper

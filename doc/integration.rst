@@ -1,0 +1,483 @@
+===========================
+Athlone-ULMOD integration
+===========================
+
+1. Block
+========
+
+Athlone-ULMOD is placed in the chip as one flat hard block named ``ulmod``,
+which contains its seven SRAM macros. Its signal pins are on Metal3 at the
+west and east edges, its supply pins are TopMetal1 stripes over the whole
+core, and it has no shapes on TopMetal2. The outline was fixed from the
+synthesized area at RTL freeze and does not change with later layouts.
+
+1.1 Outline and layers
+----------------------
+
+The outline and the layers that the block uses are given in the following
+table. Coordinates are in um from the lower left corner of the die.
+
+========================  ======================================================
+Item                      Value
+========================  ======================================================
+Die                       2313.60 x 1542.24 um (3.568 mm2)
+Core                      (12.00, 11.34) to (2301.60, 1530.90), 2289.60 x 1519.56 um
+Rows                      CoreSite, 0.48 um sites, rows 3.78 um high
+Signal layers             Metal1 (cell pins) and Metal2 to Metal5 (routing)
+Supply layers             Metal1 rails, Metal5 over the SRAMs, TopMetal1 stripes
+Pin layers                Metal3 for signals, TopMetal1 for VDD and VSS
+Layer left to the chip    TopMetal2 over the whole block
+========================  ======================================================
+
+1.2 Pins
+--------
+
+The pins are listed by interface in the following table, each interface in
+its order from bottom to top along its edge. The stream, strobe and flags
+form one group of pins. Every signal pin is on Metal3.
+
+=================  =====  ==========  ==================================================
+Interface          Edge   Clock       Ports, bottom to top
+=================  =====  ==========  ==================================================
+Stream             west   clk_core    s_axis_tvalid, s_axis_tuser, s_axis_tlast,
+                                      s_axis_tdata[31] to s_axis_tdata[0], s_axis_tready
+Strobe and flags   west   clk_core    sf_strobe, err_flags[3] to err_flags[0], directly
+                                      above the stream
+Clocks and resets  west   none        rst_sample_n, clk_sample, clk_core, rst_core_n
+Scan               west   shift       scan_mode, scan_en, then scan_in[n] and
+                                      scan_out[n] for n from 15 down to 0
+Front end          east   clk_sample  fe_valid, fe_iq[31] to fe_iq[0]
+Supply             core   none        VSS and VDD stripes on TopMetal1, alternating
+                                      from the west
+=================  =====  ==========  ==================================================
+
+The stream and strobe group faces channel B, where the parser sits. The
+clock and reset pins face channel A near the middle of the block's height,
+the scan pins face the free west end of the top row, and the front-end pins
+face txout at the east end of channel A.
+
+1.3 Positions in the layout
+---------------------------
+
+The positions of the pins and stripes in the layout of e67a89f are given in
+the following table. The y values are pin centres.
+
+==========================  ===========================================================
+Item                        Layout of e67a89f
+==========================  ===========================================================
+Stream, strobe and flags    west edge, y 544.32 (s_axis_tvalid) to 611.52 (err_flags[0])
+Clocks and resets           west edge, y 974.40 (rst_sample_n) to 979.44 (rst_core_n)
+Scan                        west edge, y 1234.80 (scan_mode) to 1290.24 (scan_out[0])
+Front end                   east edge, y 972.72 (fe_valid) to 1026.48 (fe_iq[0])
+Signal pin shape            0.72 x 0.20 um on Metal3, 1.68 um pitch within a group
+VSS stripes                 31, 4.0 um wide, centres at x = 25.6 + 75.6 k (k = 0 to 30)
+VDD stripes                 31, 4.0 um wide, centres at x = 33.6 + 75.6 k (k = 0 to 30)
+Stripe extent               y 10.71 to 1531.53, the full core height
+==========================  ===========================================================
+
+2. Clocks
+=========
+
+The block has two functional clocks, which come from one reference at the
+ratio 3.5 with unknown phase. Each enters at its west pin and is buffered on
+a trunk to the centre of its registers. In scan shift the tester drives both
+clock pins at the same rate. The clocks are given in the following table
+with the uncertainty used in timing and the driver assumed at the port.
+
+==========  ================  ============  ===========  ==========  =============
+Clock       Frequency         Period (ns)   Setup (ns)   Hold (ns)   Port driver
+==========  ================  ============  ===========  ==========  =============
+clk_core    107.52 MHz        9.30          0.279        0.050       sg13g2_buf_8
+clk_sample  30.72 MHz         32.55         0.977        0.050       sg13g2_buf_8
+scan shift  25 MHz            40.0          1.2          0.05        sg13g2_buf_8
+==========  ================  ============  ===========  ==========  =============
+
+2.1 Insertion delay and skew
+----------------------------
+
+The insertion delay from each clock pin to the register clock pins of the
+layout of e67a89f, on sign-off's parasitics in functional mode, is given in
+the following table. The slow corner is 1.08 V and 125 C, the fast corner
+1.32 V and -40 C.
+
+==========  ======  =====  ==========  ==========  ==========  ==========
+Clock       Corner  Sinks  Min (ns)    Max (ns)    Mean (ns)   Skew (ns)
+==========  ======  =====  ==========  ==========  ==========  ==========
+clk_core    slow    7991   1.985       2.542       2.319       0.557
+clk_core    fast    7991   0.873       1.166       1.024       0.293
+clk_sample  slow    64     1.190       1.288       1.215       0.098
+clk_sample  fast    64     0.527       0.586       0.540       0.059
+==========  ======  =====  ==========  ==========  ==========  ==========
+
+2.2 Matching the neighbours
+---------------------------
+
+The bit-processing and front-end neighbours share both clocks and are built
+to an insertion delay of 2.7 ns. The block is held to at most 2.7 ns and a
+skew within 0.6 ns at the slow corner, so the chip can deliver each clock to
+the block's pin at the same time as to the neighbours' pins.
+
+The port budgets of section 3 are counted from the clock arrival at a
+register near the mean of the block's registers, not from the clock pin.
+A neighbour register that is clocked later than that mean launches its data
+later by the difference, which therefore counts against the neighbour's part
+of the budget. At the slow corner a neighbour at 2.7 ns is 0.38 ns later
+than the block's clk_core mean of section 2.1.
+
+2.3 Clocks inside the block
+---------------------------
+
+The precoder runs on ``clk_pre`` and the IFFT on ``clk_ifft``, each the
+output of a clock gate (sg13g2_slgcp_1) on clk_core. The gates are opened by
+the ``active`` bit of their stage's descriptor, during a core reset and in
+a flush cycle, and their test enable is ``scan_en``. No generated clock is
+declared for them, since the gated clocks are propagated through the gates.
+The SRAM clock pins are clocked about 0.3 ns ahead of the mean register
+arrival. The only crossings between the clocks are inside the output FIFO
+and the reset observers. All of these are internal and set no requirement
+on the chip.
+
+3. Port budgets
+===============
+
+The input and output delays of each interface are given in the following
+table as minimum and maximum, in ns, counted from the mean register arrival
+of the named clock. They are those of constraints/ulmod_func.sdc,
+constraints/ulmod_shift.sdc and the port entries of signoff/ulmod.toml and
+signoff/ulmod.limits.toml.
+
+========================================  ==========  =====  ===========  ============
+Ports                                     Clock       Mode   Input delay  Output delay
+========================================  ==========  =====  ===========  ============
+s_axis_tdata, tuser, tlast, tvalid        clk_core    func   0.0 / 4.2
+s_axis_tready                             clk_core    func                0.0 / 4.2
+sf_strobe                                 clk_core    func   0.0 / 4.9
+err_flags                                 clk_core    func                0.0 / 4.2
+fe_iq, fe_valid                           clk_sample  func                0.0 / 14.6
+scan_in[14:0], scan_out[14:0]             clk_core    func   0.0 / 2.0    0.0 / 2.0
+scan_in[15], scan_out[15]                 clk_sample  func   0.0 / 2.0    0.0 / 2.0
+other ports, not scan_en or scan_mode     either      shift  0.0 / 8.0    0.0 / 8.0
+========================================  ==========  =====  ===========  ============
+
+In shift mode the scan ports, the core-domain ports and rst_core_n are timed
+against clk_core, and chain 15, the front-end outputs and rst_sample_n
+against clk_sample. The reset ports are not budgeted in functional mode.
+They are bounded inside the block as section 4 describes. ``scan_en`` and
+``scan_mode`` are held constant in each mode and are not timed, so they must
+be static in functional operation.
+
+Every input of the core domain is registered at the pin, and s_axis_tready,
+err_flags, fe_iq and fe_valid come straight from registers. The drivers and
+loads that the block was timed with are given in the following table. The
+same derates of 0.95 early and 1.05 late apply to cells and nets in both
+modes.
+
+=====================  ============================  ===========
+Ports                  Driver                        Load
+=====================  ============================  ===========
+clk_core, clk_sample   sg13g2_buf_8
+every other input      sg13g2_buf_2
+every output                                         20 fF
+=====================  ============================  ===========
+
+4. Resets
+=========
+
+Each clock domain has an active-low reset pin, ``rst_core_n`` for clk_core
+and ``rst_sample_n`` for clk_sample. The reset tree of a domain is a two-flop
+synchronizer at the top level followed by one retiming flop in each unit of
+the domain, as given in section 2 of the specification. Every flop of the
+tree is cleared directly by the pin, so the whole domain enters reset as
+soon as the pin falls. The path from each reset pin to the clears is bounded
+to 9.30 ns without a hold check, and the pins need no timing relation to
+their clocks at the boundary.
+
+4.1 Release
+-----------
+
+The release is resolved in the synchronizer, and all retiming flops of a
+domain rise on the same edge. The release of a domain whose reset pin is
+first high at rising edge e of its clock is given in the following table.
+When the synchronizer's first stage resolves late, every step is one edge
+later.
+
+=======  ===================================================================
+Edge     Event
+=======  ===================================================================
+e        reset pin first sampled high by the synchronizer
+e + 1    synchronizer output (u_rst_core, u_rst_sample) rises
+e + 2    the retiming flops of the domain rise, and in the core domain
+         sf_strobe is counted from this cycle
+e + 3    the registers of the domain are first clocked out of reset, and
+         s_axis_tready is high, so the first beat can be transferred
+=======  ===================================================================
+
+4.2 Lengths and order
+---------------------
+
+Each reset must be held low for at least 4 clk_sample cycles (130.2 ns, or
+14 clk_core cycles), with both clocks running during the reset and for 8
+clk_sample cycles after it. This lets the other domain see the reset and
+clear its side of the output FIFO. Both resets are asserted at power-up, and
+they can be released in either order. What a reset of one domain alone does
+at the pins is given in section 9 of the interface document.
+
+4.3 First transfers
+-------------------
+
+After a core reset the block discards stream beats up to and including the
+first beat with s_axis_tlast high, and then data packets until a complete
+SUBFRAME packet has been accepted. A source that was between packets when
+the reset came sends a one-beat NOP. The block is idle until the first
+strobe, and the first sample with fe_valid high follows that strobe by
+23,692 to 23,699 clk_core cycles. After a sample reset alone, fe_iq restarts
+15 to 21 clk_sample cycles after rst_sample_n rises and keeps its timing
+against the strobe. Sections 7, 8.3 and 9.3 of the interface document give
+the details.
+
+5. Power
+========
+
+The block has one supply pair, VDD and VSS, at 1.2 V nominal. The SRAM
+supplies are joined to them inside the block. The grid is built by
+flow/power_grid.tcl and is described in the following table.
+
+==========  ==========================================  ==========  ==========  ===================
+Layer       Shapes                                      Width (um)  Pitch (um)  Extent
+==========  ==========================================  ==========  ==========  ===================
+Metal1      rails along the standard-cell rows          0.44        3.78        every row
+TopMetal1   vertical VSS and VDD stripes, 4.0 um apart  4.0         75.6        full core height
+Metal5      horizontal stripes across the SRAM straps   2.0         80.64       over the SRAMs only
+==========  ==========================================  ==========  ==========  ===================
+
+Each rail takes a via stack to each TopMetal1 stripe of its net, so it is
+fed every 75.6 um. The Metal5 stripes over the macros take vias down to the
+SRAM supply straps on Metal4 and up to TopMetal1. The TopMetal1 stripes are
+the block's supply pins, and the chip connects to them from TopMetal2.
+
+5.1 Feed points and chip straps
+-------------------------------
+
+Static IR drop is judged with feed points where the chip's TopMetal2 straps
+cross the block's TopMetal1 stripes. The straps are taken to run east to
+west over the whole block, 151.2 um apart, the first at y = 86.94 um (half a
+pitch above the core's lower edge). Ten strap rows cross 31 stripes of each
+net, which gives 310 feed points on each rail. Both nets are fed on each
+row, so the chip is taken to run a VDD and a VSS strap side by side on each
+row, with a TopVia2 connection to every stripe of its net that it crosses.
+
+A chip grid with fewer straps or without these connections does not meet
+the assumption of the drop figures. The feed points are listed in
+signoff/ulmod.power.toml, which is generated from the grid by
+scripts/feed_points.tcl (``make feed-points``), with the pitch set by
+``FEED_STRAP_PITCH_UM``.
+
+5.2 Drop
+--------
+
+The block's share of the static drop is 3% (36 mV) per rail, measured from
+the feed points to the cells. The chip's drop from its supply to the straps
+adds to it and is the chip's to budget. The grid is derived from a split of
+the 36 mV in section 7 of the specification, which gives 1.1 mV as its
+calculated drop. The figures of the layout of e67a89f are given in the
+following table.
+
+=====================  ====================================================
+Item                   Layout of e67a89f
+=====================  ====================================================
+Power                  97.57 mW, about 81 mA on each net at 1.2 V
+VDD drop               70.1 mV (5.85%) at the east edge beside txout
+VSS drop               79.4 mV (6.61%) at the east edge output buffers
+=====================  ====================================================
+
+Note that the layout of e67a89f still has the earlier grid, whose Metal5
+stripes in the core were each joined to a single rail by one via array, so
+that 25 rails of each net were fed at one point. The grid of the table
+above replaced it (0df541d). With that grid rebuilt on the same layout, a
+run outside sign-off gave 1.81 mV (0.15%) on VDD and 1.54 mV (0.13%) on VSS
+at 97.5 mW.
+
+5.3 TopMetal2
+-------------
+
+TopMetal2 over the block belongs to the chip, and the block draws no shape
+of any datatype on it. scripts/topmetal2_check.py (``make check-topmetal2``)
+checks the final GDS for TopMetal2 shapes and for pairs of lines that break
+the kit's rule TM2.bR, and found neither in the GDS of e67a89f. The chip's
+straps over the block are subject to the same rule. Lines wider than 5 um
+that run side by side for more than 50 um must be at least 5 um apart, and
+this includes the VDD and VSS straps of one row.
+
+6. Scan
+=======
+
+Every register is a scan flop except the first stage of each two-flop
+synchronizer. The flops are stitched by placement into 16 chains, each
+within one clock and at most 800 flops long. Chains 0 to 14 are on clk_core,
+including the registers behind the two clock gates and the spare flops.
+Chain 15 is on clk_sample. The tester drives both clock pins at the shift
+rate of 25 MHz and in phase. The chains of the layout of e67a89f are given
+in the following table.
+
+=============  ==========  ======  =========================================
+Chains         Clock       Flops   Remark
+=============  ==========  ======  =========================================
+0 to 13        clk_core    532     each
+14             clk_core    527
+15             clk_sample  57
+all            both        8,032   7,701 working and 331 spare flops
+=============  ==========  ======  =========================================
+
+A load or unload of the longest chain takes 532 shift cycles (21.3 us).
+The 16 synchronizer first stages are not on any chain.
+
+The test-control pins and the state that the tester holds them in are given
+in the following table.
+
+==============  ===========================  ===========================================
+Pin             Shift                        Capture
+==============  ===========================  ===========================================
+scan_mode       high                         high, for the whole test
+scan_en         high                         low
+clk_core        tester clock, 25 MHz         functional clock pulses
+clk_sample      tester clock, 25 MHz, in     functional clock pulses
+                phase with clk_core
+rst_core_n,     high                         high, unless a reset is part of the test
+rst_sample_n
+==============  ===========================  ===========================================
+
+In scan_mode the outputs of the reset synchronizers and of every retiming
+flop follow their reset pins, so each asynchronous clear is controlled from
+its pin, and the FIFO clears from the other domain are held off. A reset pin
+that is low during shift therefore clears its domain. scan_en is the test
+enable of both clock gates, so the gated registers shift with the rest.
+Capture is not a timed mode. In functional operation scan_mode and scan_en
+must be held low.
+
+7. Spare cells
+==============
+
+Spare cells stand in groups spread over the free areas of the rows, so that
+a metal-only change finds gates near any logic. Each group is named
+``spare_<n>_<role>`` and contains the cells given in the following table.
+
+========  ==================  ===================================================
+Role      Cell                Connection as built
+========  ==================  ===================================================
+flop      sg13g2_sdfrbpq_1    D on the tie, clk_core leaf, core reset and
+                              scan_en from a nearby register, on a core chain
+nand      sg13g2_nand2_1      both inputs on the tie
+nor       sg13g2_nor2_1       both inputs on the tie
+inv0      sg13g2_inv_1        input on the tie
+inv1      sg13g2_inv_1        input on the tie
+mux       sg13g2_mux2_1       select on the tie, data inputs from inv0 and inv1
+tie       sg13g2_tielo        eight loads, the kit's fanout limit
+diode     sg13g2_antennanp    free, for an antenna repair on a new net
+========  ==================  ===================================================
+
+A group covers 119.8 um2. All cells of a group except the flop are marked
+dont_touch, and the flop can be resized by repair. The figures of the layout
+of e67a89f, from the project's spare check, are given in the following
+table.
+
+====================================  ===================  ===========
+Item                                  Layout of e67a89f    Target
+====================================  ===================  ===========
+Groups                                331
+Spare area                            39,639 um2, 3.38%    at least 3%
+Farthest standard-cell site           62.1 um              60 um
+Spare flops on a leaf of their own    83 of 331            none
+====================================  ===================  ===========
+
+A metal-only change uses a group as follows.
+
+1. A group is free while every gate input is still on the group's tie,
+   apart from the MUX2 data inputs. The free group nearest to the logic
+   being changed is taken.
+2. Each input that the change needs is taken off the tie and connected to
+   its new net, and the outputs are connected to their loads. The
+   dont_touch mark is lifted for each connection and restored after it.
+3. Only the touched nets are routed again. No cell is added, removed, moved
+   or resized, and no clock or supply net is touched.
+4. The wiring of every other net is taken from the unchanged database, so
+   the change stays on the nets that it names.
+
+flow/eco_b.tcl applies these steps for stepping B and stops when any of
+them is broken.
+
+8. Stepping B
+=============
+
+Stepping B is a metal-only change on the routed database of stepping A. It
+uses five spare groups, as the following table gives.
+
+=================================  ==========================================  ======
+Change                             Spare cells                                 Groups
+=================================  ==========================================  ======
+Precoder range detectors on three  two inverters, a MUX2 and a NOR2 for each   4
+bits (a quarter of full scale)     of the four detectors
+Descriptor ``active`` cleared for  one inverter, whose output replaces the     1
+an empty symbol                    tie on ``empty_gate``
+=================================  ==========================================  ======
+
+The change is built and checked by the following steps.
+
+1. ``make stepping-b-src`` applies eco/stepping_b_rtl.patch and
+   eco/stepping_b_bench.patch to a copy of the RTL and testbench in
+   build/stepping_b/src. A patch that does not apply exactly leaves no copy.
+2. ``make stepping-b-probe`` runs the direct test of the two changes on the
+   patched copy.
+3. ``make stepping-b-synth`` synthesizes the patched RTL with the settings
+   of stepping A, as the reference for equivalence.
+4. ``make stepping-b`` runs flow/eco_b.tcl on build/ulmod/final/ulmod.odb.
+   It rewires the five groups, routes the touched nets, and stops if any
+   cell changed or a clock or supply net was reached.
+   flow/eco_b_splice.py then takes every other net's wiring from stepping
+   A's DEF, flow/eco_b_finish.tcl writes the database, netlists and
+   parasitics, and KLayout streams the GDS, all in build/ulmod_b.
+5. ``make stepping-b-xor`` compares the GDS of both steppings with
+   scripts/gds_xor.py on every layer below Metal1 and fails on any
+   difference.
+6. ``signoff run signoff/ulmod_b.toml`` signs off stepping B. Its frozen
+   entry names stepping A's database as the start and keeps the pins, pin
+   order, outline, placement, clock tree and base layers, so only Metal1 to
+   Metal5 and Via1 to Via4 can change. The goals of
+   signoff/ulmod_b.limits.toml allow no cell to be added, removed, moved or
+   resized.
+
+Both steppings share every mask below Metal1, and the pins, outline, grid,
+clock tree and port budgets of this document apply to both.
+
+9. Open items
+=============
+
+The block is not signed off. The items that are open on the layout of
+e67a89f are given in the following table, with the figures of sign-off and
+of the project's checks.
+
+=====================  ======================================================  ===============
+Item                   Figure on the layout of e67a89f                         Limit
+=====================  ======================================================  ===============
+Setup, slow corner     -1.364 ns, 62 endpoints, worst u_sched subframe_cycle   0
+                       to desc_pre
+Recovery               -0.556 ns, 8 endpoints on the reset tree                0
+Hold in shift          -0.374 ns, rst_sample_n into u_sample_seen, 1 endpoint  0
+Slew                   20 pins, worst 3.06 ns                                  2.51 ns (slow)
+Capacitance            27 pins, worst 391.6 fF                                 300 fF
+Clock slew             spare_157_flop/CLK 232 ps at the typical corner         150 ps
+Registers against RTL  2,588 of 7,327 not shown equal                          all
+SRAM inputs            231 of 1,874 not shown equal                            all
+Static IR drop         VDD 5.85% (70.1 mV), VSS 6.61% (79.4 mV)                3% per rail
+Spare cells            farthest site 62.1 um, 83 spare flops on their own      60 um, none
+                       leaves
+Stepping B             no database signed off                                  SIGNOFF PASS
+=====================  ======================================================  ===============
+
+The routed-layout ECO repairs the setup, recovery, slew and capacitance
+misses and reaches +0.165 ns on its own extraction, but its result was
+rejected because its route left the clk_core pin net without connections.
+The shift SDC has since bounded the reset observers without a hold check,
+which has not yet been judged on a layout. The register and SRAM-input
+figures come from synthesis merging and renaming equal registers, and have
+not been traced further. Routing, DRC (the kit's main and extra rules,
+without density) and LVS are clean.
