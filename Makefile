@@ -72,6 +72,8 @@ function:
 -include scripts/checks.mk
 -include scripts/flow_gates.mk
 -include eco/eco.mk
+-include flow/stepping_b.mk
+-include flow/views.mk
 
 PLACED_ODB   ?= $(BUILD)/ulmod/placed.odb
 

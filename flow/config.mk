@@ -103,8 +103,9 @@ export DIE_ASPECT_RATIO  = 1.5
 export CORE_MARGIN_X     = 12.00
 export CORE_MARGIN_Y     = 11.34
 
-# Empty until RTL freeze, when the outline is fixed: "lx ly ux uy" in um
-export DIE_AREA ?=
+# The outline fixed at RTL freeze from the synthesized area of a77a311
+# (runs/freeze.rst), "lx ly ux uy" in um. Later RTL changes keep it.
+export DIE_AREA ?= 0 0 2313.60 1542.24
 
 export MACRO_HALO        = 12.0
 export MACRO_GAP         = 12.0
