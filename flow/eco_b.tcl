@@ -1,0 +1,395 @@
+# ============================================================================
+# eco_b.tcl
+# Stepping B metal change on spare cells
+# ============================================================================
+
+source [file join $::env(FLOW_DIR) common.tcl]
+source [file join $::env(FLOW_DIR) route_report.tcl]
+
+set out_dir [file dirname $::env(STAGE_OUTPUT)]
+
+proc cell_is {inst pattern} {
+  return [string match $pattern [[$inst getMaster] getName]]
+}
+
+proc instance_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $state
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ----------------------------------------------------------------------------
+# Starting state
+# ----------------------------------------------------------------------------
+
+set dbu [$block getDbUnitsPerMicron]
+set state_before [instance_state]
+set clock_nets [dict create]
+foreach net [clock_tree_nets] {
+  dict set clock_nets [$net getName] 1
+}
+
+# ----------------------------------------------------------------------------
+# Free spare groups
+# ----------------------------------------------------------------------------
+
+# A group is free while every gate input still sits on the group's own
+# tie, apart from the MUX2 data inputs on the inverters
+set free_groups [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([0-9]+)_mux$} [$inst getName] -> serial]} continue
+  set cells [dict create]
+  foreach role {nand nor inv0 inv1 mux tie} {
+    set cell [$block findInst "spare_${serial}_$role"]
+    if {$cell eq "NULL"} {
+      error "eco_b: spare group $serial has no $role"
+    }
+    dict set cells $role $cell
+  }
+  set low [[[dict get $cells tie] findITerm L_LO] getNet]
+  set free 1
+  foreach {role pin} {nand A nand B nor A nor B inv0 A inv1 A mux S} {
+    if {[[[dict get $cells $role] findITerm $pin] getNet] ne $low} {
+      set free 0
+    }
+  }
+  if {$free} {
+    dict set free_groups $serial [list [centre $inst] $cells]
+  }
+}
+figure free_groups_before [dict size $free_groups]
+if {[dict size $free_groups] < 5} {
+  error "eco_b: [dict size $free_groups] free spare groups, 5 needed"
+}
+
+proc take_nearest_group {x y} {
+  set best ""
+  set best_distance 1e30
+  dict for {serial entry} $::free_groups {
+    lassign [lindex $entry 0] group_x group_y
+    set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $serial
+      set best_distance $distance
+    }
+  }
+  set cells [lindex [dict get $::free_groups $best] 1]
+  dict unset ::free_groups $best
+  puts [format "eco_b: spare group %s, %.1f um away" $best [expr {$best_distance / double($::dbu)}]]
+  return $cells
+}
+
+# ----------------------------------------------------------------------------
+# Rewiring
+# ----------------------------------------------------------------------------
+
+# The incremental route follows the changes from here on
+set_route_adjustments
+global_route -start_incremental
+
+# The spare stage marks its cells and tie nets dont_touch, which odb also
+# enforces on connections, so the mark is lifted for each change and put
+# back after it
+set touched [dict create]
+
+proc rewire {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  set marked {}
+  foreach object [list $inst $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend marked $object
+    }
+  }
+  if {$old ne "NULL"} {
+    dict set ::touched [$old getName] $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set ::touched [$net getName] $net
+  foreach object $marked {
+    $object setDoNotTouch 1
+  }
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc new_net {name} {
+  if {[$::block findNet $name] ne "NULL"} {
+    error "eco_b: net $name exists already"
+  }
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType SIGNAL
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Range detectors
+# ----------------------------------------------------------------------------
+
+set over_flops {}
+foreach inst [$block getInsts] {
+  if {[string match {u_precoder/u_writer.over$*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend over_flops $inst
+  }
+}
+if {[llength $over_flops] != 1} {
+  error "eco_b: [llength $over_flops] registers for the writer's range flag"
+}
+set over_flop [lindex $over_flops 0]
+
+# Gates in the flag's input cone, back to the registers
+set cone [dict create]
+set frontier [list [[$over_flop findITerm D] getNet]]
+for {set level 0} {$level < 8 && [llength $frontier]} {incr level} {
+  set next {}
+  foreach net $frontier {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential] || [dict exists $cone [$inst getName]]} continue
+    dict set cone [$inst getName] $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend next [$iterm getNet]
+      }
+    }
+  }
+  set frontier $next
+}
+
+# The database keeps the escaped form of bus bit names
+proc data_net {bit} {
+  set net [$::block findNet [format {pre_wr_data\[%d\]} $bit]]
+  if {$net eq "NULL"} {
+    error "eco_b: no net pre_wr_data\[$bit\]"
+  }
+  return $net
+}
+
+# Nets that carry one write data bit, through buffers and inverters either
+# way, with their polarity. Synthesis feeds a detector from either side of
+# the inverter that drives the bit.
+proc bit_nets {bit} {
+  set root [data_net $bit]
+  set found [dict create $root 0]
+  set frontier [list $root]
+  for {set level 0} {$level < 3} {incr level} {
+    set next {}
+    foreach net $frontier {
+      set parity [dict get $found $net]
+      set neighbours {}
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {[cell_is $inst sg13g2_buf_*] || [cell_is $inst sg13g2_inv_*]} {
+          lappend neighbours $inst [[$inst findITerm A] getNet]
+        }
+      }
+      foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        if {[cell_is $inst sg13g2_buf_*] || [cell_is $inst sg13g2_inv_*]} {
+          set output [$inst getFirstOutput]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend neighbours $inst [$output getNet]
+          }
+        }
+      }
+      foreach {inst neighbour} $neighbours {
+        if {[dict exists $found $neighbour]} continue
+        dict set found $neighbour [expr {$parity ^ [cell_is $inst sg13g2_inv_*]}]
+        lappend next $neighbour
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# Detector, its top bit, and the bit that stepping B adds below the pair
+set detectors {
+  low_re  31 29
+  low_im  15 13
+  high_re 63 61
+  high_im 47 45
+}
+
+# Each detector becomes over = (b2 ^ b1) | (b1 ^ b0). Synthesis built each
+# pair gate as ~(b2 ^ b1) into a NAND4 of the four detectors. The MUX2
+# forms b1 ^ b0 from b0 and the first inverter, the second inverter turns
+# the pair gate back into the stepping A flag, and the NOR2 of the two
+# takes the pair gate's place at the NAND4.
+set used_groups 0
+foreach {name top added} $detectors {
+  set upper_nets [bit_nets $top]
+  set middle_nets [bit_nets [expr {$top - 1}]]
+  set pair_gates {}
+  dict for {gate_name gate} $cone {
+    if {![cell_is $gate sg13g2_xor2_*] && ![cell_is $gate sg13g2_xnor2_*]} continue
+    set a [[$gate findITerm A] getNet]
+    set b [[$gate findITerm B] getNet]
+    foreach {first second} [list $a $b $b $a] {
+      if {[dict exists $upper_nets $first] && [dict exists $middle_nets $second]} {
+        set inverted [expr {[cell_is $gate sg13g2_xnor2_*] ^ [dict get $upper_nets $first] ^ [dict get $middle_nets $second]}]
+        lappend pair_gates [list $gate $inverted]
+        break
+      }
+    }
+  }
+  if {[llength $pair_gates] != 1} {
+    error "eco_b: [llength $pair_gates] pair gates for detector $name"
+  }
+  lassign [lindex $pair_gates 0] gate inverted
+  if {!$inverted} {
+    error "eco_b: the pair gate of detector $name gives the flag itself, not its inverse"
+  }
+  set pair_net [[$gate getFirstOutput] getNet]
+  set loads [input_loads $pair_net]
+  puts "eco_b: detector $name at [$gate getName] ([[$gate getMaster] getName]), [llength $loads] loads"
+
+  set cells [take_nearest_group {*}[centre $gate]]
+  incr used_groups
+  set middle [data_net [expr {$top - 1}]]
+  set lowest [data_net $added]
+  set inv0 [dict get $cells inv0]
+  set inv1 [dict get $cells inv1]
+  set mux  [dict get $cells mux]
+  set nor  [dict get $cells nor]
+  set inv0_net [[$inv0 findITerm Y] getNet]
+  set inv1_net [[$inv1 findITerm Y] getNet]
+
+  # Lower pair b1 ^ b0
+  set lower_pair [new_net "stepping_b_${name}_lower_pair"]
+  rewire $inv0 A $lowest
+  rewire $mux S $middle
+  rewire $mux A0 $lowest
+  rewire $mux A1 $inv0_net
+  rewire $mux X $lower_pair
+  rewire $nor B $lower_pair
+
+  # Both pairs equal
+  set within [new_net "stepping_b_${name}_within"]
+  rewire $inv1 A $pair_net
+  rewire $nor A $inv1_net
+  rewire $nor Y $within
+  foreach load $loads {
+    rewire [$load getInst] [[$load getMTerm] getName] $within
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Active bit of an empty symbol
+# ----------------------------------------------------------------------------
+
+# empty_gate is the only input of u_active held by a tie. Stepping B moves
+# it to the output of a spare inverter whose input is on the group's tie.
+set gate_pins {}
+foreach inst [$block getInsts] {
+  if {![string match {u_sched/u_desc.u_active/*} [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [cell_is [$driver getInst] sg13g2_tielo]} {
+      lappend gate_pins $iterm
+    }
+  }
+}
+if {[llength $gate_pins] != 1} {
+  error "eco_b: [llength $gate_pins] tied inputs in u_active"
+}
+set gate_pin [lindex $gate_pins 0]
+set gate_inst [$gate_pin getInst]
+puts "eco_b: empty_gate at [$gate_inst getName]/[[$gate_pin getMTerm] getName]"
+set cells [take_nearest_group {*}[centre $gate_inst]]
+incr used_groups
+rewire $gate_inst [[$gate_pin getMTerm] getName] [[[dict get $cells inv0] findITerm Y] getNet]
+
+figure spare_groups_used $used_groups
+figure free_groups_after [dict size $free_groups]
+
+# ----------------------------------------------------------------------------
+# Routing of the touched nets
+# ----------------------------------------------------------------------------
+
+dict for {name net} $touched {
+  if {[dict exists $clock_nets $name] || [$net isSpecial]} {
+    error "eco_b: the change reaches clock or supply net $name"
+  }
+}
+
+# Every touched net loses its wires, and the rest keep theirs
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+figure eco_nets [dict size $touched]
+puts "eco_b: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file [stage_file congestion.rpt]
+
+# The detailed router rewrites nets well beyond the touched ones, and cuts
+# the pin segment of the clock port nets. Only the touched nets' wiring is
+# kept from this route: the next step splices it into stepping A's DEF.
+detailed_route -output_drc [stage_file drc.rpt] -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+figure router_violations [violation_count [stage_file drc.rpt]]
+
+# ----------------------------------------------------------------------------
+# Cells against the start
+# ----------------------------------------------------------------------------
+
+set state_after [instance_state]
+set added 0
+set removed 0
+set moved 0
+set resized 0
+dict for {name now} $state_after {
+  if {![dict exists $state_before $name]} {
+    incr added
+    continue
+  }
+  set before [dict get $state_before $name]
+  if {[lrange $before 0 2] ne [lrange $now 0 2]} {
+    incr moved
+  }
+  if {[lindex $before 3] ne [lindex $now 3]} {
+    incr resized
+  }
+}
+dict for {name before} $state_before {
+  if {![dict exists $state_after $name]} {
+    incr removed
+  }
+}
+figure cells_added $added
+figure cells_removed $removed
+figure cells_moved $moved
+figure cells_resized $resized
+if {$added || $removed || $moved || $resized} {
+  write_figures
+  error "eco_b: cells changed ($added added, $removed removed, $moved moved, $resized resized)"
+}
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+
+write_stage
+write_def [file join $out_dir eco_routed.def]
+write_figures

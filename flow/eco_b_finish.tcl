@@ -1,0 +1,47 @@
+# ============================================================================
+# eco_b_finish.tcl
+# Stepping B database, views and checks from the spliced DEF
+# ============================================================================
+
+source [file join $::env(FLOW_DIR) common.tcl]
+
+# The DEF is read before the stage helpers, whose kit settings need a
+# linked design
+foreach lef $::env(ECO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(STAGE_INPUT)
+set block [ord::get_db_block]
+source [file join $::env(FLOW_DIR) route_report.tcl]
+
+set out_dir [file dirname $::env(STAGE_OUTPUT)]
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+figure antenna_nets [check_antennas]
+drt::check_drc -output_file [stage_file drc.rpt]
+figure router_violations [violation_count [stage_file drc.rpt]]
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+write_stage
+write_def [file join $out_dir ulmod.def]
+write_verilog -remove_cells $::env(FILLER_CELLS) [file join $out_dir ulmod.v]
+write_verilog -include_pwr_gnd -remove_cells $::env(FILLER_CELLS) [file join $out_dir ulmod_pwr.v]
+
+# ----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ----------------------------------------------------------------------------
+
+set spefs [extract_corners $::env(STAGE_OUTPUT) [file join $out_dir ulmod]]
+read_built_constraints -placement
+read_corner_spefs $spefs
+
+timing_figures
+clock_figures
+cell_figures
+write_figures

@@ -1,0 +1,91 @@
+# ============================================================================
+# stepping_b.mk
+# Stepping B metal change, its synthesis and GDS
+# ============================================================================
+
+STEPB_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PYTHON    ?= python3
+
+# Read alone, the fragment takes the block's settings and the back end's
+ifndef FINAL_DIR
+  include $(STEPB_DIR)/backend.mk
+endif
+
+STEPB_BUILD   ?= $(abspath $(FLOW_BUILD)/../ulmod_b)
+STEPB_INPUT   ?= $(FINAL_DIR)/ulmod.odb
+STEPB_SYNTH   ?= $(abspath $(FLOW_BUILD)/../ulmod_b_synth)
+STEPB_CORES   ?= 2
+STEPB_RUN     := openroad -no_init -no_splash -threads $(STEPB_CORES) -exit
+
+# The patched copy of the sources, which eco/eco.mk makes
+STEPB_SOURCES ?= build/stepping_b/src
+
+.PHONY: stepping-b stepping-b-xor stepping-b-synth
+
+# ----------------------------------------------------------------------------
+# Metal change on the routed database
+# ----------------------------------------------------------------------------
+
+STEPB_START_DEF ?= $(basename $(STEPB_INPUT)).def
+
+# Spare cells rewired and the touched nets routed
+$(STEPB_BUILD)/eco_routed.odb: $(STEPB_INPUT) $(STEPB_DIR)/eco_b.tcl $(STEPB_DIR)/common.tcl $(STEPB_DIR)/route_report.tcl
+	@mkdir -p $(STEPB_BUILD)/logs $(STEPB_BUILD)/reports
+	cd $(ULMOD_ROOT) && FLOW_BUILD=$(STEPB_BUILD) STAGE_NAME=eco_b STAGE_INPUT=$(STEPB_INPUT) \
+	  STAGE_OUTPUT=$@.part $(STEPB_RUN) $(STEPB_DIR)/eco_b.tcl > $(STEPB_BUILD)/logs/eco_b.log 2>&1 \
+	  || { tail -n 30 $(STEPB_BUILD)/logs/eco_b.log; exit 1; }
+	mv -f $@.part $@
+
+$(STEPB_BUILD)/eco_routed.def: $(STEPB_BUILD)/eco_routed.odb
+
+# Every other net keeps stepping A's wiring
+$(STEPB_BUILD)/eco_spliced.def: $(STEPB_START_DEF) $(STEPB_BUILD)/eco_routed.def $(STEPB_DIR)/eco_b_splice.py
+	$(PYTHON) $(STEPB_DIR)/eco_b_splice.py $(STEPB_START_DEF) $(STEPB_BUILD)/eco_routed.def $@.part \
+	  > $(STEPB_BUILD)/logs/eco_b_splice.log
+	mv -f $@.part $@
+
+# Database, checks, netlists and parasitics of stepping B
+$(STEPB_BUILD)/ulmod.odb: $(STEPB_BUILD)/eco_spliced.def $(STEPB_DIR)/eco_b_finish.tcl
+	cd $(ULMOD_ROOT) && FLOW_BUILD=$(STEPB_BUILD) STAGE_NAME=eco_b_finish STAGE_INPUT=$< \
+	  ECO_LEFS="$(STREAM_LEFS)" STAGE_OUTPUT=$@.part $(STEPB_RUN) $(STEPB_DIR)/eco_b_finish.tcl \
+	  > $(STEPB_BUILD)/logs/eco_b_finish.log 2>&1 \
+	  || { tail -n 30 $(STEPB_BUILD)/logs/eco_b_finish.log; exit 1; }
+	mv -f $@.part $@
+
+$(addprefix $(STEPB_BUILD)/,ulmod.def ulmod.v ulmod_pwr.v ulmod_slow.spef ulmod_fast.spef): $(STEPB_BUILD)/ulmod.odb
+
+$(STEPB_BUILD)/ulmod.gds: $(STEPB_BUILD)/ulmod.def $(FLOW_DIR)/finish_stream.py
+	cd $(STEPB_BUILD) && klayout -zz -r $(FLOW_DIR)/finish_stream.py \
+	  -rd design=$(DESIGN_NAME) -rd def_file=$(STEPB_BUILD)/ulmod.def \
+	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lef_files="$(STREAM_LEFS)" -rd gds_files="$(STREAM_GDS)" \
+	  -rd allow_empty='$(STREAM_ALLOW_EMPTY)' -rd out_file=$@.part \
+	  > $(STEPB_BUILD)/logs/stream.log 2>&1 \
+	  || { tail -n 30 $(STEPB_BUILD)/logs/stream.log; exit 1; }
+	mv -f $@.part $@
+
+stepping-b: $(STEPB_BUILD)/ulmod.odb $(STEPB_BUILD)/ulmod.gds
+
+# Both steppings share every layer below Metal1
+stepping-b-xor: $(FINAL_DIR)/ulmod.gds $(STEPB_BUILD)/ulmod.gds
+	$(PYTHON) $(ULMOD_ROOT)/scripts/gds_xor.py $^ > $(STEPB_BUILD)/logs/gds_xor.log 2>&1; \
+	  status=$$?; cat $(STEPB_BUILD)/logs/gds_xor.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+
+# The same settings and scripts as stepping A, with the sources of the
+# patched copy. The constraints are not part of the change.
+STEPB_UNITS   = $(sort $(foreach unit,common sched precoder mapper ifft txout,$(wildcard $(STEPB_SOURCES)/rtl/$(unit)/*.sv)))
+STEPB_VERILOG = $(abspath $(STEPB_SOURCES)/rtl/ulmod_pkg.sv $(STEPB_UNITS) $(STEPB_SOURCES)/rtl/ulmod.sv)
+STEPB_WORK    = $(STEPB_SYNTH)/orfs
+STEPB_NETLIST = $(STEPB_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v
+
+$(STEPB_NETLIST): $(STEPB_SOURCES)/design.json $(FLOW_DIR)/config.mk
+	rm -rf $(STEPB_WORK)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	  WORK_HOME=$(STEPB_WORK) ULMOD_ROOT=$(ULMOD_ROOT) VERILOG_FILES="$(STEPB_VERILOG)" \
+	  IFFT_LANES=$(IFFT_LANES) $@
+
+stepping-b-synth: $(STEPB_NETLIST)
