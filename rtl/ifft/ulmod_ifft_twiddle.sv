@@ -203,17 +203,19 @@ module ulmod_ifft_twiddle (
     .carry (sine_carry)
   );
 
-  logic [33:0] cosine_sum_2;
+  // Carry bits 2:0 are always clear, so sum bits 2:0 never carry into the
+  // kept part and are not stored
+  logic [33:3] cosine_sum_2;
   logic [33:0] cosine_carry_2;
-  logic [33:0] sine_sum_2;
+  logic [33:3] sine_sum_2;
   logic [33:0] sine_carry_2;
   logic [1:0]  quadrant_2;
   logic        upper_2;
 
   always_ff @(posedge clk) begin
-    cosine_sum_2   <= cosine_sum;
+    cosine_sum_2   <= cosine_sum[33:3];
     cosine_carry_2 <= cosine_carry;
-    sine_sum_2     <= sine_sum;
+    sine_sum_2     <= sine_sum[33:3];
     sine_carry_2   <= sine_carry;
     quadrant_2     <= quadrant_1;
     upper_2        <= upper_1;
@@ -236,8 +238,8 @@ module ulmod_ifft_twiddle (
   logic        negate_c_diff;
   logic        negate_s_diff;
 
-  assign cosine_total = cosine_sum_2 + cosine_carry_2;
-  assign sine_total   = sine_sum_2 + sine_carry_2;
+  assign cosine_total = {cosine_sum_2, 3'b000} + cosine_carry_2;
+  assign sine_total   = {sine_sum_2, 3'b000} + sine_carry_2;
 
   // Signs of cosine and sine in each output, by quadrant
   always_ff @(posedge clk) begin

@@ -55,9 +55,9 @@ module ulmod_map_hopping (
   logic [4:0]  fgh;
   logic [7:0]  shift_byte;
   logic        shift_bit;
-  logic [8:0]  target_group;
+  logic [5:0]  target_group;
   logic [8:0]  target_shift;
-  logic [8:0]  target_bit;
+  logic [1:0]  target_bit;
 
   // --------------------------------------------------------------------------
   // Gold sequence and divider operands
@@ -128,7 +128,7 @@ module ulmod_map_hopping (
           end
 
           GROUP_RUN: begin
-            if (!gold_load && gold_steps == target_group) begin
+            if (!gold_load && gold_steps == {3'b011, target_group}) begin
               state        <= GROUP_REDUCE;
               divide_start <= 1'b1;
             end
@@ -174,12 +174,15 @@ module ulmod_map_hopping (
   // Captured values
   // --------------------------------------------------------------------------
 
-  // Chunk m of eight c(i) appears after 200 + m steps
+  // Chunk m of eight c(i) appears after 200 + m steps. The group chunk comes
+  // at steps 200 to 231, which all have 011 in bits 8:6, and the chunk of the
+  // shift bit at steps 200 to 203, which all have 0110010 in bits 8:2, so
+  // only the bits below are stored.
   always_ff @(posedge clk) begin
     if (start) begin
-      target_group <= 9'd200 + 9'(slot_number);
+      target_group <= 6'd8 + 6'(slot_number);
       target_shift <= 9'd200 + 9'({slot_number, 3'b000}) - 9'(slot_number);
-      target_bit   <= 9'd200 + 9'(slot_number[4:3]);
+      target_bit   <= slot_number[4:3];
     end
 
     if (state == SPLIT_CELL && divide_done) begin
@@ -191,7 +194,7 @@ module ulmod_map_hopping (
       fss_pusch <= divide_remainder;
     end
 
-    if (state == GROUP_RUN && !gold_load && gold_steps == target_group) begin
+    if (state == GROUP_RUN && !gold_load && gold_steps == {3'b011, target_group}) begin
       group_byte <= gold_chunk;
     end
 
@@ -203,7 +206,7 @@ module ulmod_map_hopping (
       group <= divide_remainder;
     end
 
-    if (state == SHIFT_RUN && !gold_load && gold_steps == target_bit) begin
+    if (state == SHIFT_RUN && !gold_load && gold_steps == {7'b0110010, target_bit}) begin
       shift_bit <= gold_chunk[slot_number[2:0]];
     end
 

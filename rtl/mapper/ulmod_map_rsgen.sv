@@ -204,7 +204,7 @@ module ulmod_map_rsgen
   logic        phase_load;
   logic        parity;
   logic [10:0] sample;
-  logic [10:0] last_sample;
+  logic [10:2] last_sample;
   logic [9:0]  word_count;
   logic [9:0]  words_written;
   logic        send_q;
@@ -275,7 +275,7 @@ module ulmod_map_rsgen
             parity <= ~parity;
             if (parity) begin
               sample <= sample + 1'b1;
-              if (sample == last_sample) begin
+              if (sample == {last_sample, 2'b11}) begin
                 state <= DRAIN;
               end
             end
@@ -304,10 +304,11 @@ module ulmod_map_rsgen
   end
 `endif
 
-  // Length 12 h gives 6 h words
+  // Length 12 h gives 6 h words. The last sample 12 h - 1 always ends in
+  // binary 11, so only 3 h - 1 above those bits is stored.
   always_ff @(posedge clk) begin
     if (begin_symbol) begin
-      last_sample <= (11'(length_index) <<< 3) + (11'(length_index) <<< 2) - 11'd1;
+      last_sample <= (9'(length_index) <<< 1) + 9'(length_index) - 9'd1;
       word_count  <= (10'(length_index) <<< 2) + (10'(length_index) <<< 1);
     end
   end

@@ -46,14 +46,15 @@ module ulmod_map_zc_setup (
 
   state_t             state;
   logic [3:0]         gap_code;
-  logic [10:0]        n_zc;
+  logic [10:1]        n_zc;
   logic [5:0]         shift_factor;
   logic [4:0]         count;
   logic [15:0]        total;
   logic [10:0]        root;
+  logic [15:4]        period_upper;
   logic [15:0]        curve;
-  logic [15:0]        delta;
-  logic signed [17:0] delta_over;
+  logic [15:3]        delta;
+  logic signed [14:0] delta_over;
 
   ulmod_map_prime_gap u_prime_gap (
     .length_index (length_index),
@@ -64,16 +65,23 @@ module ulmod_map_zc_setup (
     case (state)
       DIVIDE_ROOT  : divide_numerator = 34'({total, 1'b0});
       DIVIDE_CURVE : divide_numerator = {curve, 18'd0};
-      default      : divide_numerator = {delta, 18'd0};
+      default      : divide_numerator = {delta, total[2:0], 18'd0};
     endcase
   end
 
   assign divide_divisor = (state == DIVIDE_ROOT) ? 16'd31 : period;
 
-  // First difference, reduced once
-  assign delta_over = $signed({2'b00, curve}) + $signed({2'b00, total})
-                    - $signed({2'b00, period});
-  assign delta      = delta_over[17] ? (curve + total) : delta_over[15:0];
+  // N_ZC = 2 k + 1 is odd for every length, so n_zc holds only k, and
+  // P = 24 N_ZC always ends in binary 1000, which is not stored
+  assign period = {period_upper, 4'b1000};
+
+  // First difference, reduced once. P and the curve are multiples of 8, so
+  // bits 2:0 of the difference are those of total and only the bits above
+  // take part. A full-width delta is a copy of total in its low bits, and
+  // synthesis can name the total flops after it.
+  assign delta_over = $signed({2'b00, curve[15:3]}) + $signed({2'b00, total[15:3]})
+                    - $signed({2'b00, period[15:3]});
+  assign delta      = delta_over[14] ? (curve[15:3] + total[15:3]) : delta_over[12:0];
 
   // The last division leaves delta in the divider until the next start
   assign delta_angle = divide_quotient;
@@ -170,19 +178,20 @@ module ulmod_map_zc_setup (
     case (state)
       ROOT: begin
         table_mode   <= (length_index < 7'd3);
-        n_zc         <= (length_index < 7'd3) ? 11'd1
-                      : (11'(length_index) <<< 3) + (11'(length_index) <<< 2) - 11'({gap_code, 1'b1});
+        n_zc         <= (length_index < 7'd3) ? 10'd0
+                      : (10'(length_index) <<< 2) + (10'(length_index) <<< 1) - 10'(gap_code) - 10'd1;
         count        <= group + 5'd1;
         shift_factor <= (6'(cyclic_shift) <<< 1) + (is_srs ? 6'(cyclic_shift) : 6'd0);
         total        <= '0;
       end
 
+      // 24 (2 k + 1) = 16 (3 k + 1) + 8 with k = n_zc
       SCALE: begin
-        period <= (16'(n_zc) <<< 4) + (16'(n_zc) <<< 3);
+        period_upper <= (12'(n_zc) <<< 1) + 12'(n_zc) + 12'd1;
       end
 
       PRODUCT: begin
-        total <= total + 16'(n_zc);
+        total <= total + 16'({n_zc, 1'b1});
         count <= count - 5'd1;
       end
 
@@ -201,7 +210,7 @@ module ulmod_map_zc_setup (
       end
 
       SHIFT: begin
-        total <= total + 16'(n_zc);
+        total <= total + 16'({n_zc, 1'b1});
         count <= count - 5'd1;
       end
 

@@ -156,17 +156,19 @@ module ulmod_precoder_multiplier (
     .carry (carry_imag)
   );
 
-  logic [WIDTH-1:0] sum_real_q;
-  logic [WIDTH-1:0] carry_real_q;
-  logic [WIDTH-1:0] sum_imag_q;
-  logic [WIDTH-1:0] carry_imag_q;
+  // The tree always gives sum bit 35 set and carry bits 1:0 clear, so sum
+  // bits 1:0 never carry into the kept part. None of these bits are stored.
+  logic [WIDTH-2:2] sum_real_q;
+  logic [WIDTH-1:2] carry_real_q;
+  logic [WIDTH-2:2] sum_imag_q;
+  logic [WIDTH-1:2] carry_imag_q;
 
   always_ff @(posedge clk) begin
     if (tick) begin
-      sum_real_q   <= sum_real;
-      carry_real_q <= carry_real;
-      sum_imag_q   <= sum_imag;
-      carry_imag_q <= carry_imag;
+      sum_real_q   <= sum_real[WIDTH-2:2];
+      carry_real_q <= carry_real[WIDTH-1:2];
+      sum_imag_q   <= sum_imag[WIDTH-2:2];
+      carry_imag_q <= carry_imag[WIDTH-1:2];
     end
   end
 
@@ -187,8 +189,8 @@ module ulmod_precoder_multiplier (
   logic [19:0]      shifted_imag;
 
   // Bits below 2^16 only carry into the kept part
-  assign product_real = sum_real_q + carry_real_q;
-  assign product_imag = sum_imag_q + carry_imag_q;
+  assign product_real = {1'b1, sum_real_q, 2'b00} + {carry_real_q, 2'b00};
+  assign product_imag = {1'b1, sum_imag_q, 2'b00} + {carry_imag_q, 2'b00};
   assign shifted_real = fine ? {product_real[35], product_real[35:17]} : product_real[35:16];
   assign shifted_imag = fine ? {product_imag[35], product_imag[35:17]} : product_imag[35:16];
 

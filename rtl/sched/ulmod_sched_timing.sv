@@ -161,30 +161,25 @@ module ulmod_sched_timing
 
   // Displacement in cycles, positive when late
   logic              measure_q;
-  logic              late_q;
-  logic [16:0]       strobe_cycle_q;
+  logic [9:0]        strobe_cycle_q;
   logic signed [9:0] displacement;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       measure_q      <= 1'b0;
-      late_q         <= 1'b0;
       strobe_cycle_q <= '0;
     end else begin
       measure_q <= strobe_accept & ~flush_cause;
       if (strobe_accept) begin
-        late_q         <= (subframe_cycle <= WINDOW_CLOSE);
-        strobe_cycle_q <= subframe_cycle;
+        strobe_cycle_q <= subframe_cycle[9:0];
       end
     end
   end
 
-  logic [9:0] early_offset;
-  logic [9:0] late_offset;
-
-  assign early_offset = 10'(strobe_cycle_q - LAST_CYCLE);
-  assign late_offset  = 10'(strobe_cycle_q + 17'd1);
-  assign displacement = late_q ? late_offset : early_offset;
+  // An early strobe is the cycle minus LAST_CYCLE and a late one the cycle
+  // plus 1. These agree in ten bits because the subframe is 105 x 1024
+  // cycles, so no early or late flag is kept.
+  assign displacement = strobe_cycle_q + 10'd1;
 
   // Shift in half cycles: a = r - 2 (d - d_prev), then a / 7 rounded to
   // nearest by stepping 7 at a time (at most 127 steps). The output unit

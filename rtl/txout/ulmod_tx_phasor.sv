@@ -70,10 +70,14 @@ module ulmod_tx_phasor (
   logic signed [17:0] round_y;
 
   // Step in flight, in carry-save form
+  logic [59:0]        reduced_x;
+  logic [59:0]        reduced_y;
   logic               stage_valid;
   logic               stage_to_current;
-  logic [59:0]        stage_x;
-  logic [59:0]        stage_y;
+  logic [29:2]        stage_sum_x;
+  logic [29:2]        stage_carry_x;
+  logic [29:2]        stage_sum_y;
+  logic [29:2]        stage_carry_y;
   logic [25:0]        sum_x;
   logic [25:0]        sum_y;
 
@@ -112,26 +116,34 @@ module ulmod_tx_phasor (
   assign round_x = 18'((step_x + 26'sd128) >>> 8);
   assign round_y = 18'((step_y + 26'sd128) >>> 8);
 
-  // Stage 1: compress the terms
+  // Stage 1: compress the terms. Carry bits 1:0 are always clear, so sum
+  // bits 1:0 never carry into the guard bits and neither pair is stored.
+  assign reduced_x = reduce(terms_x);
+  assign reduced_y = reduce(terms_y);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid      <= 1'b0;
       stage_to_current <= 1'b0;
-      stage_x          <= '0;
-      stage_y          <= '0;
+      stage_sum_x      <= '0;
+      stage_carry_x    <= '0;
+      stage_sum_y      <= '0;
+      stage_carry_y    <= '0;
     end else begin
       stage_valid      <= consume | issue_ahead;
       stage_to_current <= consume;
       if (consume || issue_ahead) begin
-        stage_x <= reduce(terms_x);
-        stage_y <= reduce(terms_y);
+        stage_sum_x   <= reduced_x[59:32];
+        stage_carry_x <= reduced_x[29:2];
+        stage_sum_y   <= reduced_y[59:32];
+        stage_carry_y <= reduced_y[29:2];
       end
     end
   end
 
   // Stage 2: carry-propagate, drop the guard bits
-  assign sum_x = 26'((stage_x[59:30] + stage_x[29:0]) >> 4);
-  assign sum_y = 26'((stage_y[59:30] + stage_y[29:0]) >> 4);
+  assign sum_x = 26'((stage_sum_x + stage_carry_x) >> 2);
+  assign sum_y = 26'((stage_sum_y + stage_carry_y) >> 2);
 
   // Running phasor and operand registers
   always_ff @(posedge clk or negedge rst_n) begin
