@@ -15,7 +15,7 @@ RTL_FILES    := rtl/ulmod_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
                 $(sort $(wildcard rtl/mapper/*.sv)) $(sort $(wildcard rtl/ifft/*.sv)) \
                 $(sort $(wildcard rtl/txout/*.sv)) rtl/ulmod.sv
 
-.PHONY: help lint cases bench mutants coverage function early check-floorplan feed-points ci signoff units clean
+.PHONY: help lint cases bench mutants coverage function early check-floorplan feed-points ci signoff units correlation clean
 
 help:
 	@echo "make lint | cases | bench | mutants | coverage | synth | floorplan | place | early | check-floorplan | ci | signoff"
@@ -103,6 +103,14 @@ signoff: final
 	  CLOCK_SPEF_SLOW=$(abspath $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef) \
 	  CLOCK_SPEF_FAST=$(abspath $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef) || status=1; \
 	exit $$status
+
+# Sign-off's worst endpoints against the flow's stages on the same layout
+correlation:
+	$(PYTHON) scripts/timing_correlation.py $(SIGNOFF_OUT)/timing/func \
+	  "Placement=$(FLOW_BUILD)/reports/place_endpoints.tsv" \
+	  "Global route=$(FLOW_BUILD)/reports/5_1_grt_endpoints.tsv" \
+	  "Routed=$(FLOW_BUILD)/reports/5_2_route_endpoints.tsv" \
+	  "Final=$(FLOW_BUILD)/reports/6_2_final_endpoints.tsv"
 
 clean:
 	rm -rf $(BUILD)/*
