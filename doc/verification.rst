@@ -28,24 +28,27 @@ times one packet from its first to its last transfer and compares it with
 an earlier probe, within bounds taken from the twiddle grant rule in section
 6 of the transform precoder document.
 
-The checks below are made in every run.
+The checks below are made in every run. Edge e is the first clk_core edge
+with rst_core_n high after a core reset.
 
 ============================== ================================================
 Port                           Check
 ============================== ================================================
-fe_iq, fe_valid                every word against the model, from the first
-                               sample of each transmission; zero and low
+fe_iq, fe_valid                every word against the model from the first
+                               sample of each transmission, zero and low
                                before it, during a reset and after a core reset
 fe_iq, fe_valid                first sample inside the latency window of
                                interface 8.3, restart inside the windows of 9.3
-s_axis_tready                  low during a core reset, and high again in the
-                               cycle that interface 7 gives after its release
+s_axis_tready                  low during a core reset and through cycle e + 2
+                               after its release, high in cycle e + 3
 s_axis_tready                  every data symbol taken by the end of its
                                period, every table and set by 16 cycles before
                                the subframe that uses it
 err_flags                      zero during a core reset, never falling without
                                one, never showing a flag that the case does
                                not expect, equal to the case at set points
+sf_strobe                      a strobe that the case places on an exact
+                               cycle is not sent later
 all outputs                    no unknown value once reset has acted
 run                            a watchdog on the core cycle count
 ============================== ================================================
@@ -69,8 +72,9 @@ interface 4.4 allows, may be zero instead of the model's word.
 At a core reset the two samples after ``rst_core_n`` falls must still be
 correct, the third may be zero and the fourth must be. At a reset of the
 sample domain, or of both, ``fe_iq`` must be zero at once. After a reset of
-the sample domain alone the stream must come back in the window of
-interface 9.3, on exactly the timing that it had before the reset.
+the sample domain alone the stream must come back 15 to 21 clk_sample
+cycles after rst_sample_n rises, on exactly the timing that it had before
+the reset.
 
 3. Runs
 =======
@@ -131,26 +135,87 @@ minimum of interface 9.3, 130.2 ns.
        which nothing else in the run sets.
      - DR3
    * - reset_core
-     - rst_core_n alone in each cycle of the seven-cycle clock pattern, in
-       the middle of a table (beat held, then NOP, and packet completed) and
-       in the middle of a full data symbol. Some resets hold a strobe, and
-       flags are set before each reset.
+     - rst_core_n alone in each cycle of the seven-cycle clock pattern
+       between data packets, in the middle of a table (beat held, then NOP,
+       and packet completed) and in the middle of a full data symbol. Some
+       resets hold a strobe, and flags are set before each reset. The last
+       start has its first strobe in cycle e + 2.
      - DR7, DR8, review cases 1 and 5
    * - reset_sample
      - rst_sample_n alone in each cycle of the clock pattern during one
        transmission.
      - DR8, review case 1
    * - reset_both
-     - Both resets together in each cycle of the clock pattern, released
-       together, with rst_sample_n later and with rst_sample_n earlier.
+     - Both resets together in each cycle of the clock pattern between data
+       packets, released together, with rst_sample_n later and with
+       rst_sample_n earlier. The last start is as in reset_core.
      - DR8, review case 1
 
-Each reset run places its resets at seven consecutive cycles of the pattern
-of seven clk_core and two clk_sample cycles, so every position of a pointer
-transfer between the clocks is met. After every core reset the stream
-starts with a NOP and a stray data packet, which the block must discard, and
-then the tables and a new set, and the next transmission is checked from its
-first sample.
+3.1 Reset runs
+--------------
+
+Each reset run places its timed resets at seven consecutive cycles of the
+pattern of seven clk_core and two clk_sample cycles, so every position of a
+pointer transfer between the clocks is met. A timed reset is placed between
+the data packets of its subframe, so that the source has no packet to finish
+after it. Four of them fall inside the mapping pass, which takes the first
+1,033 cycles of a period. They are listed in the following table.
+
+============= ====== ===== =================================================
+Run           Period Cycle Work at the reset
+============= ====== ===== =================================================
+reset_core    4      762   mapping of symbol 2, RS generator on symbol 3
+reset_both    4      468   mapping of symbol 2, RS generator on symbol 3
+reset_core    5      405   mapping of the DMRS of symbol 3
+reset_both    5      403   mapping of the DMRS of symbol 3
+============= ====== ===== =================================================
+
+After most core resets the stream starts with a NOP and a stray data packet,
+which the block must discard, and then the tables and a new set, and the
+next transmission is checked from its first sample. The release itself is
+checked by the following starts in reset_core and reset_both.
+
+* In the second and sixth start the NOP must be taken in cycle e + 3 with
+  the table right behind it, so a lost first beat would also lose the table.
+  A strobe in cycle e + 1 must be ignored. If it counted, the strobe at cycle
+  600 would be displaced, flush the transmission and raise err_flags[2].
+* The last start has its first strobe exactly in cycle e + 2. No set can be
+  pending by then, so subframe 0 is sent empty and the output timing is
+  checked from that strobe. During subframe 0 a table of each of the 34 DFT
+  sizes is written into the half that the set does not use.
+
+3.2 Stepping B
+--------------
+
+Stepping B (``eco/stepping_b_rtl.patch``) tests bits 15 to 13 in the four
+range detectors of the precoder and closes both clock gates for an empty
+symbol. Its bench patch (``eco/stepping_b_bench.patch``) replaces the runs of
+``design.json`` with the runs in the following table, and the sign-off of
+stepping B runs them on the patched copy that ``make stepping-b-src`` makes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - Content
+   * - stepping_b_*
+     - The eleven runs of section 3, with the expected words taken from the
+       model's stepping B.
+   * - stepping_b_direct
+     - Pass outputs between a quarter and a half of full scale, so that the
+       stepping B exponent is one higher than stepping A's in 18 of the 23
+       DFTs. Empty symbols in a shortened subframe (symbol 13) and in an
+       SRS-only subframe (symbols 0 to 12).
+
+The clock-gate enables are not seen at the ports, and sign-off's bench may
+not reach inside the design. ``make stepping-b-probe`` therefore binds
+``tb/ulmod_tb_stepping_b.sv`` into the bench and runs stepping_b_direct
+outside sign-off. The probe checks each enable low in every cycle of a
+period in which its stage holds an empty symbol and high in the periods
+around them, and the block exponent of each of the 23 DFTs. A passing run
+checks 330,232 cycles in 43 periods, 115,248 of them with an enable low. The
+probe fails on stepping A's RTL (``STEPPING_B_PROBE_RTL='$(RTL_FILES)'``).
 
 4. Throughput
 =============
@@ -160,46 +225,69 @@ over the valid samples at ``fe_iq`` during three whole subframes of
 transmission. The goal is 3.5 at most. The same run gives the switching
 activity for the power analysis.
 
-5. Limits of the testbench
+5. Mutants and coverage
+=======================
+
+The mutation check and coverage run with lock, design and bench in
+``make function``, which ``make ci`` includes. The results on the current
+RTL are given in the following table.
+
+=============================== ============================== ========
+Measure                         Result                         Minimum
+=============================== ============================== ========
+mutants caught, all modules     29 of 30 (96.7%)               85%
+mutants caught, control logic   18 of 20 (90.0%)               70%
+line coverage                   95.63% (2,580 of 2,698)        90%
+branch coverage                 92.14% (1,290 of 1,400)        90%
+=============================== ============================== ========
+
+Three more mutants, two of the whole draw and one of control, were proved to
+change no output. The three survivors below stay listed as misses, and
+neither the design nor the draw is changed to remove them.
+
+* Mutant 18 (all modules), ``rtl/ulmod.sv``, ``~core_top_rst_n`` inverted in
+  the enable of the precoder clock gate. The gate stays open, and an idle
+  precoder leaves reset one cycle later. Neither is seen at the ports. The
+  stepping B probe checks this enable, but it runs on stepping B's sources
+  and is not part of the mutation check.
+* Mutant 93 (control), ``rtl/mapper/ulmod_map_rsgen.sv``, ``begin_symbol``
+  stuck at 0 as the condition that loads ``last_sample``. The mutation runs
+  start every register at all ones, so ``last_sample`` keeps its top value
+  and every DMRS or SRS sequence runs on to 1,024 words, ending about cycle
+  5,300 of the period. The words used are right, and the extra words go into
+  the symbol's own precoder buffer, which nothing reads before it is
+  rewritten. The LTE frame has no symbol whose reference signal follows
+  another's, so no input makes the extra words matter. From a zero start the
+  twiddle_pause run fails at word 6,592 (symbol 3).
+* Mutant 95 (control), ``rtl/mapper/ulmod_map_pass.sv``, ``u_pass.index``
+  never reset. The index is always loaded at ``begin_symbol`` or ``flush``
+  before the pass runs, and every use is gated by the running flag or
+  ``map_rd_en``. The ports do not show it from a zero or an all-ones start,
+  nor after the resets inside the mapping pass (section 3.1).
+
+6. Limits of the testbench
 ==========================
 
 The following points are not covered by these runs.
 
 * The output FIFO's write pointer steps on slots 3 and 4 cycles apart, so no
   input makes it step on consecutive clk_core cycles at the ports. DR5 rests
-  on the pointer bounds in the constraints and on the crossing checks of the
-  sign-off, and the workload run checks the stream at full rate.
+  on the set_max_delay bound of the pointers in the constraints, which
+  sign-off times, and the workload run checks the stream at full rate.
 * With the exact clock ratio the FIFO neither underruns nor overruns, so
   ``err_flags[3]`` is checked only to stay low.
+* The clock-gate enables are checked only by the stepping B probe, which
+  sign-off does not run. No bench checks stepping A's gates.
 * Scan mode is held off (``scan_en`` and ``scan_mode`` low).
 
-6. Regenerating the cases
+7. Regenerating the cases
 =========================
 
-``python3 tests/gen_cases.py`` writes every case into ``tests/cases``, and
-``python3 tests/gen_cases.py NAME`` writes one. The cases are fixed by
-their seeds, so the files change only with the model or the generator.
-
-5. Mutants and known limits
-===========================
-
-The mutation check (``make mutants``) passes both bars. In the draw of the
-run recorded in ``runs/``, 30 of 30 mutants over all modules and 18 of 20 in
-control logic were caught, and three more were proved to change no output.
-Two control mutants survive, and no bench input can reach them in that
-check, for the reasons below.
-
-* ``rtl/mapper/ulmod_map_rsgen.sv``, ``last_sample`` never loaded. The
-  mutation runs start every register at all ones (2,047), which is at least
-  the length of every legal sequence, so each sequence is still written in
-  full. The extra words land in a buffer that nothing reads before it is
-  rewritten. From a zero or random start the workload run catches it.
-* ``rtl/mapper/ulmod_map_pass.sv``, ``index`` never reset. Every use of the
-  index is gated by a running flag that is reset and rises only one cycle
-  after the index is loaded. A core reset in the middle of a mapping pass
-  (run reset_core, cycle 573 of a period) does not show it.
-
-The bench cannot make the FIFO write pointer step on consecutive core
-cycles, which design-review finding DR5 asks for, because txout writes a
-word every three or four cycles. That finding rests on the set_max_delay
-bound of the constraints, which sign-off times.
+``make cases`` (``python3 tests/gen_cases.py``) writes every case of both
+steppings into ``tests/cases``. ``--stepping a`` or ``--stepping b`` limits
+it to one stepping, and run names limit it to those runs, for example
+``python3 tests/gen_cases.py --stepping b direct``. A stepping B case is
+named after its run with the prefix ``stepping_b_``. The direct run exists
+only in stepping B and also writes the probe's file,
+``stepping_b_direct_probe.hex``. The cases are fixed by their seeds, so the
+files change only with the model or the generator.
