@@ -35,6 +35,40 @@ proc instance_state {} {
   return $state
 }
 
+# Nets with a path of a single point and no via or patch. The router
+# leaves one where it lost the segment that began there.
+proc cut_nets {} {
+  set path_starts [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+    $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_END_DECODE]
+  set points_ops [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]
+  set via_ops [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA $::odb::dbWireDecoder_RECT]
+  set decoder [odb::dbWireDecoder]
+  set cut 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    $decoder begin $wire
+    set points 0
+    set lone 0
+    while {1} {
+      set op [$decoder next]
+      if {$op in $path_starts} {
+        if {$points == 1} {
+          set lone 1
+        }
+        if {$op == $::odb::dbWireDecoder_END_DECODE} break
+        set points 0
+      } elseif {$op in $points_ops} {
+        incr points
+      } elseif {$op in $via_ops} {
+        set points 2
+      }
+    }
+    incr cut $lone
+  }
+  return $cut
+}
+
 # ----------------------------------------------------------------------------
 # Timing on the routed layout
 # ----------------------------------------------------------------------------
@@ -68,11 +102,11 @@ if {$needed} {
   # route decides
   grt::set_allow_congestion 1
 
-  # The clock trunks stay as built. A trunk buffer resized here took the
-  # clk_core port net's wire with it, and the router left that net open at
-  # the die edge under the trunks' double-width rule. The trunk buffers are
-  # held; the clock gates are not, since repair must be free to buffer
-  # their enable inputs (RSZ-3006 otherwise).
+  # Repair leaves the clock trunks as built. A trunk buffer resized here
+  # took the clk_core port net's wire with it, and the router left that net
+  # open at the die edge under the trunks' double-width rule. The trunk
+  # buffers are held; the clock gates are not, since repair must be free to
+  # buffer their enable inputs (RSZ-3006 otherwise).
   set trunk_nets {}
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq "NULL"} continue
@@ -140,6 +174,17 @@ if {$needed} {
   }
 }
 if {$needed} {
+  # The trunk wires are destroyed too, so that the router lays them afresh
+  # on their guides. Read back from the database in a new session, they
+  # came out cut: on the layout of e67a89f, 26 of the 57 trunk nets lost
+  # segments, the clk_core port net its stub between pin and first via.
+  foreach net $trunk_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route -output_drc [stage_file drc.rpt] -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 
@@ -151,6 +196,7 @@ if {$needed} {
   }
   figure eco_antenna_rounds $rounds
   figure router_violations [violation_count [stage_file drc.rpt]]
+  figure eco_cut_nets [cut_nets]
 } else {
   figure eco_nets 0
 }
@@ -175,11 +221,17 @@ proc open_nets {spef} {
 
 figure eco_rejected 0
 if {$needed} {
-  if {[catch {extracted_timing $::env(STAGE_OUTPUT)} message]} {
+  set reason ""
+  if {[dict get $::stage_figures eco_cut_nets]} {
+    set reason "has [dict get $::stage_figures eco_cut_nets] nets with cut wires"
+  } elseif {[catch {extracted_timing $::env(STAGE_OUTPUT)} message]} {
     set opens [open_nets [stage_file extracted_slow.spef]]
-    puts "route_eco: the routed ECO cannot be timed ($message), $opens nets without connections; rejected"
-    figure eco_rejected 1
+    set reason "cannot be timed ($message), $opens nets without connections"
     figure eco_open_nets $opens
+  }
+  if {$reason ne ""} {
+    puts "route_eco: the routed ECO $reason; rejected"
+    figure eco_rejected 1
     file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
   }
 }
