@@ -94,7 +94,7 @@ ci: lint units function place flow-gates early check-floorplan flow-gates-test c
 SIGNOFF_OUT   := $(BUILD)/signoff/ulmod
 SIGNOFF_FLAGS ?=
 
-signoff: final
+signoff: final $(FLOW_BUILD)/reports/place.json
 	FEED_DB=$(FINAL_DIR)/ulmod.odb FEED_OUT=$(FINAL_DIR)/ulmod.power.toml \
 	  openroad -no_init -no_splash -exit scripts/feed_points.tcl
 	@status=0; \
