@@ -65,6 +65,87 @@ foreach inst [$block getInsts] {
   }
 }
 figure free_groups_before [dict size $free_groups]
+
+# ----------------------------------------------------------------------------
+# Reachable spare outputs
+# ----------------------------------------------------------------------------
+
+# The MUX2 and NOR2 outputs have no net in stepping A, so its router ran
+# other nets' Metal2 over them. Stepping B holds that wiring, and a covered
+# output can't be reached: its group is left out. Nets of the group itself
+# are routed again anyway and don't count.
+set bin_size [expr {20 * $dbu}]
+set output_bins [dict create]
+set group_nets [dict create]
+dict for {serial entry} $free_groups {
+  set cells [lindex $entry 1]
+  dict for {role cell} $cells {
+    foreach iterm [$cell getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set group_nets "$serial [[$iterm getNet] getName]" 1
+      }
+    }
+  }
+  foreach {role pin} {mux X nor Y} {
+    set box [[[dict get $cells $role] findITerm $pin] getBBox]
+    set x_min [$box xMin]
+    set y_min [$box yMin]
+    set x_max [$box xMax]
+    set y_max [$box yMax]
+    for {set i [expr {$x_min / $bin_size}]} {$i <= $x_max / $bin_size} {incr i} {
+      for {set j [expr {$y_min / $bin_size}]} {$j <= $y_max / $bin_size} {incr j} {
+        dict lappend output_bins "$i,$j" [list $serial $x_min $y_min $x_max $y_max]
+      }
+    }
+  }
+}
+
+set covered [dict create]
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set on_metal2 [expr {[[$via getBottomLayer] getName] in {Metal1 Metal2}}]
+      } else {
+        set on_metal2 [expr {[[$shape getTechLayer] getName] eq "Metal2"}]
+      }
+      if {!$on_metal2} continue
+      set x_min [$shape xMin]
+      set y_min [$shape yMin]
+      set x_max [$shape xMax]
+      set y_max [$shape yMax]
+      for {set i [expr {$x_min / $bin_size}]} {$i <= $x_max / $bin_size} {incr i} {
+        for {set j [expr {$y_min / $bin_size}]} {$j <= $y_max / $bin_size} {incr j} {
+          if {![dict exists $output_bins "$i,$j"]} continue
+          foreach output [dict get $output_bins "$i,$j"] {
+            lassign $output serial pin_x_min pin_y_min pin_x_max pin_y_max
+            if {$x_min < $pin_x_max && $x_max > $pin_x_min && $y_min < $pin_y_max && $y_max > $pin_y_min
+                && ![dict exists $group_nets "$serial [$net getName]"]} {
+              dict set covered $serial [$net getName]
+            }
+          }
+        }
+      }
+    }
+  }
+}
+dict for {serial net} $covered {
+  puts "eco_b: spare group $serial left out, $net covers an output"
+  dict unset free_groups $serial
+}
+figure free_groups_covered [dict size $covered]
+
 if {[dict size $free_groups] < 5} {
   error "eco_b: [dict size $free_groups] free spare groups, 5 needed"
 }
@@ -89,10 +170,6 @@ proc take_nearest_group {x y} {
 # ----------------------------------------------------------------------------
 # Rewiring
 # ----------------------------------------------------------------------------
-
-# The incremental route follows the changes from here on
-set_route_adjustments
-global_route -start_incremental
 
 # The spare stage marks its cells and tie nets dont_touch, which odb also
 # enforces on connections, so the mark is lifted for each change and put
@@ -324,7 +401,7 @@ figure spare_groups_used $used_groups
 figure free_groups_after [dict size $free_groups]
 
 # ----------------------------------------------------------------------------
-# Routing of the touched nets
+# Touched nets
 # ----------------------------------------------------------------------------
 
 dict for {name net} $touched {
@@ -333,7 +410,9 @@ dict for {name net} $touched {
   }
 }
 
-# Every touched net loses its wires, and the rest keep theirs
+# Every touched net loses its wires here and is routed in a session of its
+# own (eco_b_route.tcl). A detailed route in this session moves untouched
+# nets too, and cuts the pin segment of the clock port nets.
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -342,13 +421,6 @@ dict for {name net} $touched {
 }
 figure eco_nets [dict size $touched]
 puts "eco_b: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file [stage_file congestion.rpt]
-
-# The detailed router rewrites nets well beyond the touched ones, and cuts
-# the pin segment of the clock port nets. Only the touched nets' wiring is
-# kept from this route: the next step splices it into stepping A's DEF.
-detailed_route -output_drc [stage_file drc.rpt] -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-figure router_violations [violation_count [stage_file drc.rpt]]
 
 # ----------------------------------------------------------------------------
 # Cells against the start
@@ -391,5 +463,10 @@ if {$added || $removed || $moved || $resized} {
 # ----------------------------------------------------------------------------
 
 write_stage
-write_def [file join $out_dir eco_routed.def]
+write_def [file join $out_dir eco_patched.def]
+
+set channel [open [file join $out_dir eco_touched.txt] w]
+puts $channel [join [lsort [dict keys $touched]] "\n"]
+close $channel
+
 write_figures

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # =============================================================================
 # eco_b_splice.py
-# Stepping A wiring for every net the change left alone
+# Stepping B DEF from stepping A wiring and routed touched nets
 # =============================================================================
 
 import re
@@ -36,28 +36,42 @@ def connections(statement):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: eco_b_splice.py START.def CHANGED.def OUT.def")
+    if len(sys.argv) != 5:
+        sys.exit("usage: eco_b_splice.py START.def PATCHED.def ROUTED.def OUT.def")
     _, start, _, _ = net_statements(sys.argv[1])
-    header, changed, order, trailer = net_statements(sys.argv[2])
+    header, patched, order, trailer = net_statements(sys.argv[2])
+    _, routed, _, _ = net_statements(sys.argv[3])
 
-    # A net keeps its stepping A statement, wires included, when its name
-    # and its connections are those of stepping A
+    # A net whose connections are those of stepping A keeps its stepping A
+    # statement, wires included. Every other net takes the routed statement,
+    # whose connections must be the patched ones.
     kept = 0
-    rerouted = []
+    new = []
     body = []
     for name in order:
-        if name in start and connections(start[name]) == connections(changed[name]):
+        if name in start and connections(start[name]) == connections(patched[name]):
             body.append(start[name])
             kept += 1
-        else:
-            body.append(changed[name])
-            rerouted.append(name)
+            continue
+        if name not in routed:
+            sys.exit(f"eco_b_splice: changed net {name} is not in {sys.argv[3]}")
+        if connections(routed[name]) != connections(patched[name]):
+            sys.exit(f"eco_b_splice: the routed net {name} has other connections than the patched one")
+        if len(connections(routed[name])) > 1 and "+ ROUTED" not in routed[name]:
+            sys.exit(f"eco_b_splice: changed net {name} has no wiring in {sys.argv[3]}")
+        body.append(routed[name])
+        new.append(name)
 
-    with open(sys.argv[3], "w") as out:
+    # Every routed net outside the change is one that the scratch session
+    # left regular, which only a net without wiring may be
+    for name in routed:
+        if name not in new and "+ ROUTED" in routed[name]:
+            sys.exit(f"eco_b_splice: {sys.argv[3]} routes net {name}, which is not part of the change")
+
+    with open(sys.argv[4], "w") as out:
         out.write("\n".join(header + body + trailer))
-    print(f"eco_b_splice: {kept} nets keep their stepping A wiring, {len(rerouted)} are new")
-    for name in rerouted:
+    print(f"eco_b_splice: {kept} nets keep their stepping A wiring, {len(new)} are new")
+    for name in new:
         print(f"  {name}")
 
 

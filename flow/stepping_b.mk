@@ -26,22 +26,36 @@ STEPB_SOURCES ?= build/stepping_b/src
 # Metal change on the routed database
 # ----------------------------------------------------------------------------
 
+# Stepping A is frozen, so its database, DEF and GDS are order-only
+# prerequisites. As plain ones, a newer RTL would make the back end build
+# stepping A again and wipe its synthesis.
 STEPB_START_DEF ?= $(basename $(STEPB_INPUT)).def
+STEPB_START_GDS ?= $(basename $(STEPB_INPUT)).gds
 
-# Spare cells rewired and the touched nets routed
-$(STEPB_BUILD)/eco_routed.odb: $(STEPB_INPUT) $(STEPB_DIR)/eco_b.tcl $(STEPB_DIR)/common.tcl $(STEPB_DIR)/route_report.tcl
+# Spare cells rewired, the touched nets left without wires
+$(STEPB_BUILD)/eco_patched.odb: $(STEPB_DIR)/eco_b.tcl $(STEPB_DIR)/common.tcl $(STEPB_DIR)/route_report.tcl | $(STEPB_INPUT)
 	@mkdir -p $(STEPB_BUILD)/logs $(STEPB_BUILD)/reports
 	cd $(ULMOD_ROOT) && FLOW_BUILD=$(STEPB_BUILD) STAGE_NAME=eco_b STAGE_INPUT=$(STEPB_INPUT) \
 	  STAGE_OUTPUT=$@.part $(STEPB_RUN) $(STEPB_DIR)/eco_b.tcl > $(STEPB_BUILD)/logs/eco_b.log 2>&1 \
 	  || { tail -n 30 $(STEPB_BUILD)/logs/eco_b.log; exit 1; }
 	mv -f $@.part $@
 
-$(STEPB_BUILD)/eco_routed.def: $(STEPB_BUILD)/eco_routed.odb
+$(STEPB_BUILD)/eco_patched.def $(STEPB_BUILD)/eco_touched.txt: $(STEPB_BUILD)/eco_patched.odb
 
-# Every other net keeps stepping A's wiring
-$(STEPB_BUILD)/eco_spliced.def: $(STEPB_START_DEF) $(STEPB_BUILD)/eco_routed.def $(STEPB_DIR)/eco_b_splice.py
-	$(PYTHON) $(STEPB_DIR)/eco_b_splice.py $(STEPB_START_DEF) $(STEPB_BUILD)/eco_routed.def $@.part \
-	  > $(STEPB_BUILD)/logs/eco_b_splice.log
+# Touched nets routed with every other net held as special wiring
+$(STEPB_BUILD)/eco_routed.def: $(STEPB_BUILD)/eco_patched.def $(STEPB_BUILD)/eco_touched.txt $(STEPB_DIR)/eco_b_route.tcl
+	cd $(ULMOD_ROOT) && FLOW_BUILD=$(STEPB_BUILD) STAGE_NAME=eco_b_route STAGE_INPUT=$< \
+	  ECO_LEFS="$(STREAM_LEFS)" ECO_TOUCHED=$(STEPB_BUILD)/eco_touched.txt STAGE_OUTPUT=$@.part \
+	  $(STEPB_RUN) $(STEPB_DIR)/eco_b_route.tcl > $(STEPB_BUILD)/logs/eco_b_route.log 2>&1 \
+	  || { tail -n 30 $(STEPB_BUILD)/logs/eco_b_route.log; exit 1; }
+	mv -f $@.part $@
+
+# Stepping A wiring for the rest, the new wiring for the touched nets
+$(STEPB_BUILD)/eco_spliced.def: $(STEPB_BUILD)/eco_patched.def $(STEPB_BUILD)/eco_routed.def $(STEPB_DIR)/eco_b_splice.py \
+                                | $(STEPB_START_DEF)
+	$(PYTHON) $(STEPB_DIR)/eco_b_splice.py $(STEPB_START_DEF) $(STEPB_BUILD)/eco_patched.def \
+	  $(STEPB_BUILD)/eco_routed.def $@.part > $(STEPB_BUILD)/logs/eco_b_splice.log \
+	  || { cat $(STEPB_BUILD)/logs/eco_b_splice.log; exit 1; }
 	mv -f $@.part $@
 
 # Database, checks, netlists and parasitics of stepping B
@@ -67,8 +81,8 @@ $(STEPB_BUILD)/ulmod.gds: $(STEPB_BUILD)/ulmod.def $(FLOW_DIR)/finish_stream.py
 stepping-b: $(STEPB_BUILD)/ulmod.odb $(STEPB_BUILD)/ulmod.gds
 
 # Both steppings share every layer below Metal1
-stepping-b-xor: $(FINAL_DIR)/ulmod.gds $(STEPB_BUILD)/ulmod.gds
-	$(PYTHON) $(ULMOD_ROOT)/scripts/gds_xor.py $^ > $(STEPB_BUILD)/logs/gds_xor.log 2>&1; \
+stepping-b-xor: $(STEPB_BUILD)/ulmod.gds | $(STEPB_START_GDS)
+	$(PYTHON) $(ULMOD_ROOT)/scripts/gds_xor.py $(STEPB_START_GDS) $< > $(STEPB_BUILD)/logs/gds_xor.log 2>&1; \
 	  status=$$?; cat $(STEPB_BUILD)/logs/gds_xor.log; exit $$status
 
 # ----------------------------------------------------------------------------

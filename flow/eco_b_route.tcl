@@ -1,0 +1,122 @@
+# ============================================================================
+# eco_b_route.tcl
+# Stepping B touched nets routed around held wiring
+# ============================================================================
+
+# Read the patched DEF, not the .odb. Held nets made special in a session
+# read from the .odb crash the router.
+foreach lef $::env(ECO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(STAGE_INPUT)
+source [file join $::env(FLOW_DIR) common.tcl]
+source [file join $::env(FLOW_DIR) route_report.tcl]
+
+set channel [open $::env(ECO_TOUCHED)]
+set touched [dict create]
+foreach name [split [string trim [read $channel]] "\n"] {
+  if {[$block findNet $name] eq "NULL"} {
+    error "eco_b_route: no net $name in $::env(STAGE_INPUT)"
+  }
+  dict set touched $name 1
+}
+close $channel
+
+# ----------------------------------------------------------------------------
+# Held wiring
+# ----------------------------------------------------------------------------
+
+# Every net outside the change becomes special, and its routed shapes become
+# fixed special wires, so that the router neither moves nor rips them up
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set special_wires [dict create]
+set held_nets 0
+set held_shapes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set special_wire [odb::dbSWire_create $net FIXED]
+    dict set special_wires [$net getName] $special_wire
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set origin [$via getBBox]
+          odb::dbSBox_create $special_wire $via \
+            [expr {[$shape xMin] - [$origin xMin]}] [expr {[$shape yMin] - [$origin yMin]}] NONE
+        } else {
+          odb::dbSBox_create $special_wire [$shape getTechLayer] \
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr held_shapes
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+  incr held_nets
+}
+
+# The path iterator leaves out the router's patches (RECT in the DEF), so
+# they are taken from the DEF itself
+set tech [ord::get_db_tech]
+set patch_pattern {(?:ROUTED|NEW) (\S+)(?: TAPER| TAPERRULE \S+)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)}
+set channel [open $::env(STAGE_INPUT)]
+set in_nets 0
+set net_name ""
+set held_patches 0
+while {[gets $channel line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [string match "NETS *" $line]
+    continue
+  }
+  if {[string match "END NETS*" $line]} break
+  regexp {^\s*- (\S+)} $line -> net_name
+  if {[string first " RECT " $line] < 0} continue
+  if {![regexp $patch_pattern $line -> layer x y x1 y1 x2 y2]} {
+    error "eco_b_route: unread patch of $net_name: $line"
+  }
+  if {![dict exists $special_wires $net_name]} {
+    error "eco_b_route: patch of net $net_name, which is not held"
+  }
+  odb::dbSBox_create [dict get $special_wires $net_name] [$tech findLayer $layer] \
+    [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+  incr held_patches
+}
+close $channel
+
+figure held_nets $held_nets
+figure held_shapes $held_shapes
+figure held_patches $held_patches
+puts "eco_b_route: $held_nets nets held with $held_shapes shapes and $held_patches patches, [dict size $touched] to route"
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+set_route_adjustments
+global_route -allow_congestion -congestion_report_file [stage_file congestion.rpt]
+
+set violations [stage_file drc.rpt]
+detailed_route -output_drc $violations -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+figure router_violations [violation_count $violations]
+figure antenna_nets [check_antennas]
+
+set routed 0
+dict for {name _} $touched {
+  if {[[$block findNet $name] getWire] ne "NULL"} {
+    incr routed
+  }
+}
+figure routed_nets $routed
+
+write_def $::env(STAGE_OUTPUT)
+write_figures
