@@ -88,9 +88,10 @@ feed-points: $(FLOW_BUILD)/2_4_grid.odb
 
 ci: lint units function place flow-gates early check-floorplan flow-gates-test check-tests
 
-# The whole layout from the sources, the sign-off command on it, and the
-# project's own checks on the same layout. The checks run even when the
-# command fails, and the target fails if either does.
+# Both revisions from the sources: stepping A to GDS, the sign-off command
+# and the project's own checks on it, then stepping B's metal change on
+# stepping A's database, its sign-off and the GDS XOR below Metal1. Every
+# step runs even when an earlier one fails, and the target fails if any does.
 SIGNOFF_OUT   := $(BUILD)/signoff/ulmod
 SIGNOFF_FLAGS ?=
 
@@ -102,6 +103,12 @@ signoff: final $(FLOW_BUILD)/reports/place.json
 	$(MAKE) --no-print-directory checks \
 	  CLOCK_SPEF_SLOW=$(abspath $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef) \
 	  CLOCK_SPEF_FAST=$(abspath $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef) || status=1; \
+	if $(MAKE) --no-print-directory stepping-b stepping-b-synth; then \
+	  $(SIGNOFF) run signoff/ulmod_b.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory stepping-b-xor || status=1; \
+	else \
+	  echo "signoff: stepping B was not built"; status=1; \
+	fi; \
 	exit $$status
 
 # Sign-off's worst endpoints against the flow's stages on the same layout
