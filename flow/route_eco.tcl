@@ -74,6 +74,15 @@ proc cut_nets {} {
 # ----------------------------------------------------------------------------
 
 extracted_timing $::env(STAGE_INPUT)
+
+# The ECO repairs to sign-off's design rules, the Liberty's, not to the
+# flow's tighter ones (read_flow_constraints). A layout routed under those
+# still had 1,122 slews and 513 loads over them on its extraction, and their
+# repair resized SRAM read registers that legalization could not place. The
+# timer keeps the tighter of the design's and the Liberty's limits.
+set_max_transition 100.0 [current_design]
+set_max_capacitance 100.0 [current_design]
+
 set before [worst_slacks]
 puts [format "route_eco: before, setup %s / %s ns, hold %s / %s ns (slow / fast)" \
   {*}[lmap value [list [lindex $before 0] [lindex $before 2] [lindex $before 1] [lindex $before 3]] {sta::format_time $value 3}]]
@@ -86,6 +95,7 @@ figure eco_hold_before_ns [sta::format_time [tcl::mathfunc::min [lindex $before 
 set setup_margin [expr {$::env(ECO_SETUP_MARGIN) + 0.13}]
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 set needed 1
+set rejection ""
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -142,10 +152,18 @@ if {$needed} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
-  detailed_placement
+  # A repair that legalization cannot place is not taken
+  if {[catch {detailed_placement} message]} {
+    set rejection "could not be legalized ($message)"
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+}
+if {$needed && $rejection ne ""} {
+  set needed 0
+  figure eco_nets 0
+} elseif {$needed} {
   global_connect
 
   set touched [dict create]
@@ -220,8 +238,8 @@ proc open_nets {spef} {
 }
 
 figure eco_rejected 0
+set reason $rejection
 if {$needed} {
-  set reason ""
   if {[dict get $::stage_figures eco_cut_nets]} {
     set reason "has [dict get $::stage_figures eco_cut_nets] nets with cut wires"
   } elseif {[catch {extracted_timing $::env(STAGE_OUTPUT)} message]} {
@@ -229,11 +247,11 @@ if {$needed} {
     set reason "cannot be timed ($message), $opens nets without connections"
     figure eco_open_nets $opens
   }
-  if {$reason ne ""} {
-    puts "route_eco: the routed ECO $reason; rejected"
-    figure eco_rejected 1
-    file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
-  }
+}
+if {$reason ne ""} {
+  puts "route_eco: the routed ECO $reason; rejected"
+  figure eco_rejected 1
+  file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
 }
 
 # A rejected ECO's session no longer matches the database it passes on, so
