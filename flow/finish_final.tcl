@@ -43,6 +43,12 @@ write_verilog -remove_cells $::env(FILLER_CELLS) [file join $final_dir ulmod.v]
 
 # The timer counts the extracted parasitics only once they are read back
 set spefs [extract_corners $::env(STAGE_OUTPUT) [file join $final_dir ulmod]]
+
+# A / inside a name comes out escaped as \/, which a reader with | as the
+# divider keeps (route_eco.tcl)
+dict for {corner spef} $spefs {
+  exec sed -i {s#\\/#/#g} $spef
+}
 read_built_constraints -placement
 read_corner_spefs $spefs
 

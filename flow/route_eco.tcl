@@ -11,8 +11,16 @@ source [file join $::env(FLOW_DIR) route_report.tcl]
 # the routed layout of 890f141 missed setup by 1.36 ns where the estimate
 # had shown +0.18 ns. The extraction runs in a session of its own
 # (extract_corners in common.tcl).
+#
+# write_spef escapes a / inside an instance or net name as \/. Read with |
+# as the divider, the escape stays in the name, and on a layout of this
+# flow about 2,000 clock buffers and nets of the unit trees were left on
+# estimates (STA-1648, STA-1650). The escape is removed first.
 proc extracted_timing {database} {
   set spefs [extract_corners $database [stage_file extracted]]
+  dict for {corner spef} $spefs {
+    exec sed -i {s#\\/#/#g} $spef
+  }
   read_built_constraints -placement
   read_corner_spefs $spefs
 }
