@@ -12,6 +12,24 @@ set final_dir [file dirname $::env(STAGE_OUTPUT)]
 # Views
 # ----------------------------------------------------------------------------
 
+# The tree builder names the buffers and nets below a region net that holds
+# a / with the / escaped (clkbuf_leaf_0_u_ifft\/clknet_region_3_...), about
+# 1,000 of each in the gated trees. A SPEF reader drops the escape, finds no
+# such net, and leaves it without parasitics, so the names take a plain /,
+# as everywhere else in the flat layout.
+set unescaped 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[string first "\\/" $name] >= 0} {
+    set plain [string map {"\\/" "/"} $name]
+    if {![$object rename $plain]} {
+      error "finish_final: could not rename $name"
+    }
+    incr unescaped
+  }
+}
+figure unescaped_names $unescaped
+
 # Verilog keeps nets and instances in one name space. The spare stage
 # named each inverter's output net after the inverter (662 nets), which
 # stopped every netlist reader, so such a net takes a suffix here.
