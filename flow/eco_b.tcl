@@ -307,11 +307,11 @@ set detectors {
   high_im 47 45
 }
 
-# Each detector becomes over = (b2 ^ b1) | (b1 ^ b0). Synthesis built each
-# pair gate as ~(b2 ^ b1) into a NAND4 of the four detectors. The MUX2
-# forms b1 ^ b0 from b0 and the first inverter, the second inverter turns
-# the pair gate back into the stepping A flag, and the NOR2 of the two
-# takes the pair gate's place at the NAND4.
+# Each detector becomes over = (b2 ^ b1) | (b1 ^ b0). Synthesis builds each
+# pair gate as b2 ^ b1 or its inverse, feeding the gate that joins the four
+# detectors. The MUX2 forms b1 ^ b0 from b0 and the first inverter, and the
+# NOR2 and the second inverter join the two pairs in the polarity that the
+# pair gate's loads expect.
 set used_groups 0
 foreach {name top added} $detectors {
   set upper_nets [bit_nets $top]
@@ -333,9 +333,6 @@ foreach {name top added} $detectors {
     error "eco_b: [llength $pair_gates] pair gates for detector $name"
   }
   lassign [lindex $pair_gates 0] gate inverted
-  if {!$inverted} {
-    error "eco_b: the pair gate of detector $name gives the flag itself, not its inverse"
-  }
   set pair_net [[$gate getFirstOutput] getNet]
   set loads [input_loads $pair_net]
   puts "eco_b: detector $name at [$gate getName] ([[$gate getMaster] getName]), [llength $loads] loads"
@@ -360,13 +357,23 @@ foreach {name top added} $detectors {
   rewire $mux X $lower_pair
   rewire $nor B $lower_pair
 
-  # Both pairs equal
+  # Both pairs equal. Where the pair gate gives the inverse of the flag,
+  # the second inverter turns it back and the NOR2 takes the gate's place;
+  # where it gives the flag itself, the NOR2 reads it directly and the
+  # second inverter, behind the NOR2, takes the gate's place.
   set within [new_net "stepping_b_${name}_within"]
-  rewire $inv1 A $pair_net
-  rewire $nor A $inv1_net
   rewire $nor Y $within
+  if {$inverted} {
+    rewire $inv1 A $pair_net
+    rewire $nor A $inv1_net
+    set output $within
+  } else {
+    rewire $nor A $pair_net
+    rewire $inv1 A $within
+    set output $inv1_net
+  }
   foreach load $loads {
-    rewire [$load getInst] [[$load getMTerm] getName] $within
+    rewire [$load getInst] [[$load getMTerm] getName] $output
   }
 }
 
