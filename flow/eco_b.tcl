@@ -313,6 +313,8 @@ set detectors {
 # NOR2 and the second inverter join the two pairs in the polarity that the
 # pair gate's loads expect.
 set used_groups 0
+set merged {}
+set within_nets [dict create]
 foreach {name top added} $detectors {
   set upper_nets [bit_nets $top]
   set middle_nets [bit_nets [expr {$top - 1}]]
@@ -328,6 +330,10 @@ foreach {name top added} $detectors {
         break
       }
     }
+  }
+  if {[llength $pair_gates] == 0} {
+    lappend merged $name $top $added
+    continue
   }
   if {[llength $pair_gates] != 1} {
     error "eco_b: [llength $pair_gates] pair gates for detector $name"
@@ -375,6 +381,58 @@ foreach {name top added} $detectors {
   foreach load $loads {
     rewire [$load getInst] [[$load getMTerm] getName] $output
   }
+  if {$inverted} {
+    dict set within_nets [$within getName] $name
+  }
+}
+
+# A detector whose pair synthesis merged into the gate that joins it with
+# another (u_precoder high_im: b47 ^ b46 as a NOR2 and a NOR2B into an O21AI
+# whose B1 is high_re's pair) has no net of its own to rewire. That gate
+# computes ~(same & B1), so B1 takes within & ~(b46 ^ b45) instead: the
+# MUX2 and the first inverter form the lower pair, the second inverter
+# turns the other detector's within net into its flag, and the NOR2 of the
+# two drives B1.
+foreach {name top added} $merged {
+  set joins {}
+  dict for {gate_name gate} $cone {
+    if {![cell_is $gate sg13g2_o21ai_*]} continue
+    set b1 [[$gate findITerm B1] getNet]
+    if {$b1 ne "NULL" && [dict exists $within_nets [$b1 getName]]} {
+      lappend joins $gate
+    }
+  }
+  if {[llength $joins] != 1} {
+    error "eco_b: no pair gate for detector $name, and [llength $joins] joining gates on another detector's pair"
+  }
+  set gate [lindex $joins 0]
+  set within_other [[$gate findITerm B1] getNet]
+  puts "eco_b: detector $name merged into [$gate getName] ([[$gate getMaster] getName]) with [dict get $within_nets [$within_other getName]]"
+
+  set cells [take_nearest_group {*}[centre $gate]]
+  incr used_groups
+  set middle [data_net [expr {$top - 1}]]
+  set lowest [data_net $added]
+  set inv0 [dict get $cells inv0]
+  set inv1 [dict get $cells inv1]
+  set mux  [dict get $cells mux]
+  set nor  [dict get $cells nor]
+  set inv0_net [[$inv0 findITerm Y] getNet]
+  set inv1_net [[$inv1 findITerm Y] getNet]
+
+  set lower_pair [new_net "stepping_b_${name}_lower_pair"]
+  rewire $inv0 A $lowest
+  rewire $mux S $middle
+  rewire $mux A0 $lowest
+  rewire $mux A1 $inv0_net
+  rewire $mux X $lower_pair
+
+  set joined [new_net "stepping_b_${name}_joined"]
+  rewire $inv1 A $within_other
+  rewire $nor A $inv1_net
+  rewire $nor B $lower_pair
+  rewire $nor Y $joined
+  rewire $gate B1 $joined
 }
 
 # ----------------------------------------------------------------------------
