@@ -157,3 +157,132 @@ outcome is in the last column. The following table lists them.
        between packets sends a one-beat NOP.
      - Bench run reset_core (reset in the middle of a table, beat held, then
        NOP). The rule was in the specification before the RTL was written, and the run passes.
+
+4. Closure findings
+===================
+
+The routed layout of e67a89f gave SIGNOFF FAIL. Each class of miss became a
+finding, in the order in which each rests on the one before. The table gives
+the failing case, the fix and the run that covers it; the figures of the
+closed layout are in runs/signoff_closed.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - On one layout the flow read +0.183 ns at placement, +0.120 ns at
+       global route and -0.654 ns in its ECO's extraction, while sign-off
+       read -1.364 ns. The flow's vias were a tenth of sign-off's
+       resistance, its capacitance had no corner scale, and its SPEF reader
+       left every net name with a / on estimates.
+     - high
+     - Every stage takes sign-off's cut resistances and corner capacitance;
+       extractions run in a session of their own and are read per corner
+       with | as the divider. Repairs hold slews under 0.75 ns and loads
+       under 0.2 pF, and setup is repaired with a 0.30 ns margin.
+     - runs/timing_correlation.rst (extraction equal to sign-off on the ten
+       worst setup and five worst hold endpoints); the correlation table of
+       the closed layout in runs/signoff_closed.rst.
+   * - C2
+     - 62 setup endpoints missed, worst -1.364 ns from subframe_cycle to the
+       descriptor registers. The paths were two thirds wire: drive-1
+       buffers and NAND3 gates on nets of 100 to 240 fF, slews of 1 to
+       1.7 ns, 2,500 um of hops inside the scheduler.
+     - high
+     - The repairs see sign-off's parasitics and hold their own slew and
+       load limits (C1). The west opening for the scheduler was examined
+       and not built, since the mapper needs 684 um of the 696 um opening at
+       its fence density (runs/setup_paths.rst).
+     - runs/setup_paths.rst; sign-off slack on the layout of 6139f68
+       (+0.218 ns).
+   * - C3
+     - Recovery missed by 0.556 ns: one synchronizer per domain drove about
+       7,300 clears across 2.3 mm. 20 pins over slew and 27 over
+       capacitance on the same nets.
+     - high
+     - A retiming stage in every unit behind each domain's synchronizer,
+       cleared by the port and released on one edge (specification section
+       2); repairs with their own limits (C1) and again on the ECO's
+       extraction.
+     - Bench runs reset_core, reset_sample and reset_both (release in
+       e + 3, first strobe in e + 2, resets in mapping passes); sign-off
+       slack (recovery, removal) and electrical pass on the layout of
+       6139f68. Sign-off crossings fails there: the synchronizer's second
+       stage feeds six unit stages, where the reset scheme wants one
+       flip-flop. Clearing the unit stages from the synchronizer's output
+       is the next change (signoff/pending).
+   * - C4
+     - The routed-layout ECO repaired setup to +0.165 ns on its own
+       extraction, but its detailed route cut 26 of the 57 clock trunk
+       wires that it had read from the database, and the clk_core port net
+       lost its stub at the die edge, so the stage rejected its result.
+     - high
+     - The trunk wires are destroyed and laid again by the ECO's route; a
+       one-point path on any net rejects the result, as does a SPEF that
+       cannot be read or a repair that cannot be legalized. The ECO repairs
+       to sign-off's design rules.
+     - The ECO stage of the layout of 6139f68: taken, no cut wire,
+       -0.646 to +0.197 ns (runs/signoff_closed.rst).
+   * - C5
+     - Scan shift missed hold by 0.374 ns from rst_sample_n into
+       u_sample_seen's first stage, a synchronizer of the other clock.
+     - medium
+     - The shift SDC bounds both reset ports into the other domain's
+       observer as the functional one does, 40 ns without a hold check.
+     - Sign-off slack in mode shift on the layout of 6139f68 (hold
+       +0.063 ns).
+   * - C6
+     - 83 of 331 spare flops had clock leaves of their own, one clock pin
+       had 232 ps of slew at the typical corner, and one site was 62.1 um
+       from a group.
+     - medium
+     - Groups laid out for a 50 um reach and fixed in place; spare flops
+       connected after the tree to leaves that drive working registers.
+     - scripts/spare_check.tcl (PASS, 50.7 um, 339 of 339 flops on shared
+       leaves) and sign-off clocks (PASS) on the layout of 6139f68. The
+       project's clock check reads clk_core skew 0.611 ns there, over 0.6 ns,
+       with the led SRAM clock pins (signoff/pending).
+   * - C7
+     - 2,588 of 7,327 registers and 231 SRAM inputs were not shown equal to
+       the RTL: arrays joined into one word, tables retimed, state
+       machines recoded, flops renamed, and 28 RTL bits that are constant
+       or never read.
+     - high
+     - The flow's own synthesis script keeps arrays by word, state machines
+       as written and register names; the constant and unread bits are not
+       stored in the RTL.
+     - Sign-off rtl on the layout of 6139f68, 7 of 7 items
+       (runs/rtl_equivalence.rst).
+   * - C8
+     - Static IR drop of 5.85% (VDD) and 6.61% (VSS) at the east edge.
+       Each core Metal5 stripe lay on a rail of its own net and fed it at
+       one via array, with no stacks to TopMetal1 along 25 rails a net.
+     - high
+     - Every rail takes a stack to each TopMetal1 stripe of its net; no core
+       Metal5 stripes; grid derived from a 36 mV budget (specification
+       section 7).
+     - runs/ir_drop_before.png, runs/ir_drop_after.png; sign-off ir on the
+       layout of 6139f68 (0.137%).
+   * - C9
+     - The kit's antenna deck passes nets at SRAM edges whose gate is
+       reached through a higher metal; the stricter copy of the deck had
+       not been run.
+     - medium
+     - The stricter deck is run on the final GDS. On the layout of 6139f68
+       it finds ten gates over 220 at SRAM inputs (worst 267.2); diodes
+       beside those inputs before global routing are not yet in the flow.
+     - runs/antenna_strict.rst.
+   * - C10
+     - Two control mutants of the mapper survive (93, 95).
+     - low
+     - No port shows either from the mutation runs' start state; both stay
+       listed as misses (verification section 5), as does survivor 18 of
+       the reset tree. CI runs coverage with the bench and mutants.
+     - Sign-off mutants (29 of 30, 18 of 20 control) and coverage (95.6%
+       lines, 92.1% branches); CI.

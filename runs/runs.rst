@@ -79,3 +79,23 @@ run that decided something is in this folder.
      - clean
      - 1.214 placed
      - backend.rst, signoff_routed.rst
+   * - parasitics_dev
+     - 4b1b9a3 to d21f40c
+     - detailed route and ECO from the placement of e67a89f, the flow's parasitics set as sign-off's
+     - +0.156 at global route; -0.683 routed and -0.144 after the ECO (flow extraction, some clock nets on estimates)
+     - -1.353 routed
+     - +0.064 slow, -0.013 fast routed
+     - 0
+     - 0 after the ECO
+     - 1.234 placed
+     - timing_correlation.rst; decided the ECO's design rules (d21f40c)
+   * - closed
+     - 6139f68 (make signoff from a clean checkout)
+     - GDS, whole sign-off of both revisions, project checks
+     - +0.218 (sign-off)
+     - 0 (sign-off)
+     - +0.063 fast (sign-off)
+     - 0
+     - clean
+     - 1.243 placed
+     - signoff_closed.rst, setup_paths.rst, rtl_equivalence.rst, antenna_strict.rst
