@@ -59,21 +59,28 @@ face txout at the east end of channel A.
 1.3 Positions in the layout
 ---------------------------
 
-The positions of the pins and stripes in the layout of e67a89f are given in
+The positions of the pins and stripes in the layout of 6139f68 are given in
 the following table. The y values are pin centres.
 
 ==========================  ===========================================================
-Item                        Layout of e67a89f
+Item                        Layout of 6139f68
 ==========================  ===========================================================
 Stream, strobe and flags    west edge, y 544.32 (s_axis_tvalid) to 611.52 (err_flags[0])
 Clocks and resets           west edge, y 974.40 (rst_sample_n) to 979.44 (rst_core_n)
 Scan                        west edge, y 1234.80 (scan_mode) to 1290.24 (scan_out[0])
 Front end                   east edge, y 972.72 (fe_valid) to 1026.48 (fe_iq[0])
 Signal pin shape            0.72 x 0.20 um on Metal3, 1.68 um pitch within a group
-VSS stripes                 31, 4.0 um wide, centres at x = 25.6 + 75.6 k (k = 0 to 30)
-VDD stripes                 31, 4.0 um wide, centres at x = 33.6 + 75.6 k (k = 0 to 30)
-Stripe extent               y 10.71 to 1531.53, the full core height
+VSS stripes                 31 on TopMetal1, 4.0 um wide, centres at x = 25.6 + 75.6 k
+                            (k = 0 to 30)
+VDD stripes                 31 on TopMetal1, 4.0 um wide, centres at x = 33.6 + 75.6 k
+                            (k = 0 to 30)
+Stripe extent               VDD y 11.12 to 1531.12, VSS at most y 10.71 to 1531.53,
+                            past the core at both ends
 ==========================  ===========================================================
+
+Each signal pin reaches its die edge, with its centre 0.36 um inside it.
+There are no Metal5 stripes over the standard-cell rows. Metal5 carries
+supply only over the SRAMs, as section 5 describes.
 
 2. Clocks
 =========
@@ -95,19 +102,27 @@ scan shift  25 MHz            40.0          1.2          0.05        sg13g2_buf_
 2.1 Insertion delay and skew
 ----------------------------
 
-The insertion delay from each clock pin to the register clock pins of the
-layout of e67a89f, on sign-off's parasitics in functional mode, is given in
-the following table. The slow corner is 1.08 V and 125 C, the fast corner
-1.32 V and -40 C.
+The insertion delay from each clock pin to the register and SRAM clock pins
+of the layout of 6139f68, on sign-off's parasitics in functional mode, is
+given in the following table. The slow corner is 1.08 V and 125 C, the fast
+corner 1.32 V and -40 C. The figures are those of
+scripts/clock_tree_check.tcl (``make check-clock-tree``). It prints and
+judges only the first corner of ``CLOCK_CORNERS``, so the fast rows come
+from the same script with that variable set to ``fast``.
 
 ==========  ======  =====  ==========  ==========  ==========  ==========
 Clock       Corner  Sinks  Min (ns)    Max (ns)    Mean (ns)   Skew (ns)
 ==========  ======  =====  ==========  ==========  ==========  ==========
-clk_core    slow    7991   1.985       2.542       2.319       0.557
-clk_core    fast    7991   0.873       1.166       1.024       0.293
-clk_sample  slow    64     1.190       1.288       1.215       0.098
-clk_sample  fast    64     0.527       0.586       0.540       0.059
+clk_core    slow    7881   1.977       2.588       2.288       0.611
+clk_core    fast    7881   0.877       1.146       1.014       0.269
+clk_sample  slow    65     1.292       1.392       1.315       0.101
+clk_sample  fast    65     0.571       0.625       0.583       0.055
 ==========  ======  =====  ==========  ==========  ==========  ==========
+
+The sinks include the seven SRAM clock pins, which are clocked early on
+purpose (section 2.3). The earliest clk_core sink at the slow corner is the
+clock pin of u_ifft_buf0 and the latest is the retiming flop
+u_precoder/u_rst_stage.
 
 2.2 Matching the neighbours
 ---------------------------
@@ -115,13 +130,15 @@ clk_sample  fast    64     0.527       0.586       0.540       0.059
 The bit-processing and front-end neighbours share both clocks and are built
 to an insertion delay of 2.7 ns. The block is held to at most 2.7 ns and a
 skew within 0.6 ns at the slow corner, so the chip can deliver each clock to
-the block's pin at the same time as to the neighbours' pins.
+the block's pin at the same time as to the neighbours' pins. The layout of
+6139f68 meets the insertion limit, but its clk_core skew at the slow corner
+is 11 ps over the skew limit (section 9).
 
 The port budgets of section 3 are counted from the clock arrival at a
 register near the mean of the block's registers, not from the clock pin.
 A neighbour register that is clocked later than that mean launches its data
 later by the difference, which therefore counts against the neighbour's part
-of the budget. At the slow corner a neighbour at 2.7 ns is 0.38 ns later
+of the budget. At the slow corner a neighbour at 2.7 ns is 0.41 ns later
 than the block's clk_core mean of section 2.1.
 
 2.3 Clocks inside the block
@@ -133,9 +150,10 @@ the ``active`` bit of their stage's descriptor, during a core reset and in
 a flush cycle, and their test enable is ``scan_en``. No generated clock is
 declared for them, since the gated clocks are propagated through the gates.
 The SRAM clock pins are clocked about 0.3 ns ahead of the mean register
-arrival. The only crossings between the clocks are inside the output FIFO
-and the reset observers. All of these are internal and set no requirement
-on the chip.
+arrival. In the layout of 6139f68 the flow's final stage reports a lead of
+0.28 to 0.32 ns for the six buffer SRAMs and 0.10 ns for u_twiddle. The
+only crossings between the clocks are inside the output FIFO and the reset
+observers. All of these are internal and set no requirement on the chip.
 
 3. Port budgets
 ===============
@@ -279,23 +297,20 @@ The block's share of the static drop is 3% (36 mV) per rail, measured from
 the feed points to the cells. The chip's drop from its supply to the straps
 adds to it and is the chip's to budget. The grid is derived from a split of
 the 36 mV in section 7 of the specification, which gives 1.1 mV as its
-calculated drop. The figures of the layout of e67a89f are given in the
-following table.
+calculated drop. The figures of sign-off's power and ir checks on the
+layout of 6139f68 are given in the following table. The power is that of the
+sustained workload at the typical corner (1.20 V, 25 C), and the drop is
+static, with each net held ideal at its 310 feed points.
 
 =====================  ====================================================
-Item                   Layout of e67a89f
+Item                   Layout of 6139f68
 =====================  ====================================================
-Power                  97.57 mW, about 81 mA on each net at 1.2 V
-VDD drop               70.1 mV (5.85%) at the east edge beside txout
-VSS drop               79.4 mV (6.61%) at the east edge output buffers
+Power                  96.92 mW, about 81 mA on each net at 1.2 V
+VDD drop               1.43 mV (0.12%) at (1271.3, 975.2), in channel A
+                       above the centre opening
+VSS drop               1.64 mV (0.14%) at (1364.6, 971.8), in channel A
+                       above the centre opening
 =====================  ====================================================
-
-Note that the layout of e67a89f still has the earlier grid, whose Metal5
-stripes in the core were each joined to a single rail by one via array, so
-that 25 rails of each net were fed at one point. The grid of the table
-above replaced it (0df541d). With that grid rebuilt on the same layout, a
-run outside sign-off gave 1.81 mV (0.15%) on VDD and 1.54 mV (0.13%) on VSS
-at 97.5 mW.
 
 5.3 TopMetal2
 -------------
@@ -303,7 +318,7 @@ at 97.5 mW.
 TopMetal2 over the block belongs to the chip, and the block draws no shape
 of any datatype on it. scripts/topmetal2_check.py (``make check-topmetal2``)
 checks the final GDS for TopMetal2 shapes and for pairs of lines that break
-the kit's rule TM2.bR, and found neither in the GDS of e67a89f. The chip's
+the kit's rule TM2.bR, and found neither in the GDS of 6139f68. The chip's
 straps over the block are subject to the same rule. Lines wider than 5 um
 that run side by side for more than 50 um must be at least 5 um apart, and
 this includes the VDD and VSS straps of one row.
@@ -316,19 +331,20 @@ synchronizer. The flops are stitched by placement into 16 chains, each
 within one clock and at most 800 flops long. Chains 0 to 14 are on clk_core,
 including the registers behind the two clock gates and the spare flops.
 Chain 15 is on clk_sample. The tester drives both clock pins at the shift
-rate of 25 MHz and in phase. The chains of the layout of e67a89f are given
-in the following table.
+rate of 25 MHz and in phase. The chains of the layout of 6139f68, as
+scripts/scan_shift_check shifts them in the final database, are given in
+the following table.
 
 =============  ==========  ======  =========================================
 Chains         Clock       Flops   Remark
 =============  ==========  ======  =========================================
-0 to 13        clk_core    532     each
-14             clk_core    527
-15             clk_sample  57
-all            both        8,032   7,701 working and 331 spare flops
+0 to 13        clk_core    525     each
+14             clk_core    515
+15             clk_sample  58
+all            both        7,923   7,584 working and 339 spare flops
 =============  ==========  ======  =========================================
 
-A load or unload of the longest chain takes 532 shift cycles (21.3 us).
+A load or unload of the longest chain takes 525 shift cycles (21.0 us).
 The 16 synchronizer first stages are not on any chain.
 
 The test-control pins and the state that the tester holds them in are given
@@ -377,23 +393,27 @@ diode     sg13g2_antennanp    free, for an antenna repair on a new net
 
 A group covers 119.8 um2. All cells of a group except the flop are marked
 dont_touch, and the flop can be resized by repair. The figures of the layout
-of e67a89f, from the project's spare check, are given in the following
-table.
+of 6139f68, from scripts/spare_check.tcl (``make check-spare``), are given
+in the following table. The share is taken of the 1,201,906 um2 of
+standard cells.
 
 ====================================  ===================  ===========
-Item                                  Layout of e67a89f    Target
+Item                                  Layout of 6139f68    Target
 ====================================  ===================  ===========
-Groups                                331
-Spare area                            39,639 um2, 3.38%    at least 3%
-Farthest standard-cell site           62.1 um              60 um
-Spare flops on a leaf of their own    83 of 331            none
+Groups                                339
+Spare area                            40,597 um2, 3.38%    at least 3%
+Farthest standard-cell site           50.7 um              60 um
+Spare flops on a leaf of their own    none of 339          none
+Spare flops on a clk_core chain       339 of 339           all
 ====================================  ===================  ===========
 
 A metal-only change uses a group as follows.
 
 1. A group is free while every gate input is still on the group's tie,
-   apart from the MUX2 data inputs. The free group nearest to the logic
-   being changed is taken.
+   apart from the MUX2 data inputs. A group is left out when a Metal2
+   wire, Via1 or Via2 of another net lies over one of its outputs, because
+   that output cannot be reached without moving the other net. The
+   nearest group that remains is taken.
 2. Each input that the change needs is taken off the tie and connected to
    its new net, and the outputs are connected to their loads. The
    dont_touch mark is lifted for each connection and restored after it.
@@ -420,6 +440,25 @@ Descriptor ``active`` cleared for  one inverter, whose output replaces the     1
 an empty symbol                    tie on ``empty_gate``
 =================================  ==========================================  ======
 
+The groups that flow/eco_b.tcl took on the layout of 6139f68 are given in
+the following table with their distance from the logic that they change.
+
+==============================  ==========  ===========
+Logic changed                   Group       Distance
+==============================  ==========  ===========
+Detector low_re                 spare_33    56.8 um
+Detector low_im                 spare_63    102.2 um
+Detector high_re                spare_94    113.8 um
+Detector high_im                spare_32    136.0 um
+``empty_gate`` in u_sched       spare_204   111.9 um
+==============================  ==========  ===========
+
+Of the 339 groups, 217 were left out because a wire of stepping A lies over
+one of their outputs, so 122 could be used and 117 remain free. Synthesis
+built the high_im detector into the O21AI that also joins high_re's pair
+gate, so spare_32 drives the B1 input of that gate. The change touches 33
+nets, and every other net keeps its stepping A wiring.
+
 The change is built and checked by the following steps.
 
 1. ``make stepping-b-src`` applies eco/stepping_b_rtl.patch and
@@ -445,39 +484,49 @@ The change is built and checked by the following steps.
    signoff/ulmod_b.limits.toml allow no cell to be added, removed, moved or
    resized.
 
+``make signoff`` runs steps 3, 4, 6 and 5 in that order after the sign-off
+of stepping A, and step 1 is made as a prerequisite of step 3. The XOR of
+the layout of 6139f68 against its stepping B compared 10 layers and found
+0 differences.
+
 Both steppings share every mask below Metal1, and the pins, outline, grid,
 clock tree and port budgets of this document apply to both.
 
 9. Open items
 =============
 
-The block is not signed off. The items that are open on the layout of
-e67a89f are given in the following table, with the figures of sign-off and
-of the project's checks.
+The block is not signed off. Sign-off of the layout of 6139f68 gives
+SIGNOFF FAIL, and the items that are open on it are given in the following
+table with the figures of sign-off and of the project's checks.
 
-=====================  ======================================================  ===============
-Item                   Figure on the layout of e67a89f                         Limit
-=====================  ======================================================  ===============
-Setup, slow corner     -1.364 ns, 62 endpoints, worst u_sched subframe_cycle   0
-                       to desc_pre
-Recovery               -0.556 ns, 8 endpoints on the reset tree                0
-Hold in shift          -0.374 ns, rst_sample_n into u_sample_seen, 1 endpoint  0
-Slew                   20 pins, worst 3.06 ns                                  2.51 ns (slow)
-Capacitance            27 pins, worst 391.6 fF                                 300 fF
-Clock slew             spare_157_flop/CLK 232 ps at the typical corner         150 ps
-Registers against RTL  2,588 of 7,327 not shown equal                          all
-SRAM inputs            231 of 1,874 not shown equal                            all
-Static IR drop         VDD 5.85% (70.1 mV), VSS 6.61% (79.4 mV)                3% per rail
-Spare cells            farthest site 62.1 um, 83 spare flops on their own      60 um, none
-                       leaves
-Stepping B             no database signed off                                  SIGNOFF PASS
-=====================  ======================================================  ===============
+================  ====================================================  ====================
+Item              Figure on the layout of 6139f68                       Limit
+================  ====================================================  ====================
+Reset crossing    reset/rst_core_n, u_rst_core.stage2_q feeds the six   one flip-flop of its
+                  unit retiming stages                                  own clock
+clk_core skew     0.611 ns at the slow corner, from the clock pin of    0.6 ns
+                  u_ifft_buf0 to u_precoder/u_rst_stage
+Stepping B        SIGNOFF FAIL on crossings (reset/rst_core_n, as       SIGNOFF PASS
+                  in stepping A) and record (no recorded figures
+                  for ulmod_b). The other 29 checks pass, frozen
+                  and goals among them.
+================  ====================================================  ====================
 
-The routed-layout ECO repairs the setup, recovery, slew and capacitance
-misses and reaches +0.165 ns on its own extraction, but its result was
-rejected because its route left the clk_core pin net without connections.
-The shift SDC has since bounded the reset observers without a hold check,
-which has not yet been judged on a layout. The register and SRAM-input
-figures come from synthesis merging and renaming equal registers, and have
-not been traced further. Routing, DRC (the kit's main and extra rules,
-without density) and LVS are clean.
+The reset item needs an RTL change, in which the unit retiming stages are
+cleared by the synchronizer's output instead of the port, with two-stage
+entries. It has not been run through layout. The early end of the skew is
+an SRAM clock pin, which the tree clocks ahead of the registers on purpose
+(section 2.3).
+
+The slack and electrical checks of that run failed only on rows of
+signoff/pending that had no miss left, and its record check failed on
+figures recorded from the layout of e67a89f. A second whole run on the same
+layout, with the pending rows corrected and its figures recorded, gave
+SIGNOFF OPEN with crossings as the only open check. Setup, hold, recovery and removal are
+met in both modes at every corner, with a worst setup slack of +0.218 ns at
+the slow corner and a worst hold slack of +0.063 ns at the fast corner.
+Slew, capacitance, fanout, routing, antennas, LVS and DRC (the kit's main
+and extra rules, without density) are clean, and the static drop is well
+within its limit (section 5.2). Equivalence is checked with scan_en at 0,
+and 91 of the 24,284 compare points between the RTL and the netlist rest on
+20,000 random cycles rather than a proof.

@@ -6,50 +6,75 @@ transform precoder (a mixed-radix DFT of up to 1,200 points), generates the
 Zadoff-Chu DMRS and SRS with hopping, maps the subcarriers, computes a
 2,048-point IFFT, adds the cyclic prefix with the half-subcarrier rotation,
 and sends a continuous 30.72 MHz I/Q stream to the transmit front end. It is
-built flat in IHP SG13G2 at 107.52 MHz, with seven SRAM macros.
+built flat in IHP SG13G2 at 107.52 MHz, with seven SRAM macros, in two
+revisions: stepping A, and stepping B, a metal-only change of stepping A.
 
 ![routed layout](runs/final_layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), and each unit has its own
-chapter in doc/units/. The design review is
+are in [doc/interface.rst](doc/interface.rst), the integration notes for the
+chip team in [doc/integration.rst](doc/integration.rst), and each unit has
+its own chapter in doc/units/. The design review is
 [doc/design_review.rst](doc/design_review.rst) and the test plan
 [doc/verification.rst](doc/verification.rst).
 
-## Status
-
-The design is **not signed off**. The flow runs from the RTL to a routed
-database and GDS, and the whole sign-off run on that layout gives SIGNOFF
-FAIL with the open items listed in [signoff/pending](signoff/pending) and
-recorded in [runs/signoff_routed.rst](runs/signoff_routed.rst). The back
-end is recorded in [runs/backend.rst](runs/backend.rst), and every run in
-[runs/runs.rst](runs/runs.rst).
-
-## RTL freeze
-
-The RTL is frozen at commit a77a311. Later RTL changes need a reason from a
-report, a review or a failing test. The outline derived from the frozen
-synthesis (927,795 um2 of standard cells at 53% of the core less the macro
-footprints, 1.5:1) is a die of 2313.60 x 1542.24 um (3.568 mm2), with a core
-of 2289.60 x 1519.56 um (runs/freeze.rst).
-
 ## Targets and results
+
+The targets of the specification are given with the figures of the layout
+of 6139f68 (runs/signoff_closed.rst, built by `make signoff` from a clean
+checkout as described there) unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 3.5 core cycles per output sample at most | 3.5 | `make bench` (bench run workload) |
-| Core clock, slow corner setup | 9.30 ns | WNS -1.364 ns on the routed layout (62 endpoints); the ECO that repairs it is not yet taken | runs/signoff_routed.rst, runs/backend.rst |
-| Hold, every mode and corner | no miss | met in func; -0.374 ns in shift (1 endpoint, from rst_sample_n) | runs/signoff_routed.rst |
-| Global route | no overflow before detailed routing | 0 | runs/backend.rst |
-| Cells | about 33,000 | 68,316 synthesized at freeze, 81,819 routed (IFFT_LANES = 2) | runs/lanes.rst, runs/backend.rst |
-| Starting utilization | 53% | 52.86% at freeze, 69.13% routed | runs/freeze.rst, runs/backend.rst |
-| Outline | 1.5:1 at 53% | 2313.60 x 1542.24 um die, 3.568 mm2 | runs/freeze.rst |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | `make mutants` |
-| Coverage | 90% lines and branches | 94.7% lines, 90.4% branches | `make coverage` |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | clk_core 2.542 ns max, skew 0.557 ns; clk_sample 1.288 ns, 0.098 ns (slow, sign-off's parasitics) | runs/signoff_routed.rst |
-| Spare cells | 3% of cell area, 60 um reach | 3.38%, 62.1 um; 83 of 331 flops on leaves of their own (first routed layout) | runs/signoff_routed.rst |
-| Static IR drop | 3% per rail | VDD 5.85%, VSS 6.61% at 97.6 mW | runs/signoff_routed.rst |
-| Routing, DRC and LVS | clean | routing and LVS clean; DRC clean (main and extra rules, density not checked) | runs/signoff_routed.rst |
+| Throughput | 3.5 core cycles per output sample at most | 3.5 | sign-off bench, workload run |
+| Core clock, slow corner setup | 9.30 ns | met, WNS +0.218 ns | sign-off slack, layout of 6139f68 |
+| Hold, every mode and corner | no miss | met, worst +0.063 ns (fast) | sign-off slack |
+| Recovery and removal | no miss | met | sign-off slack |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical |
+| Global route | no overflow before detailed routing | 0 | flow 5_1_grt |
+| Cells | about 33,000 | 73,363 synthesized, 85,487 placed (IFFT_LANES = 2) | sign-off size; runs/lanes.rst |
+| Starting utilization | 53% | 52.86% at freeze, 70.78% routed | runs/freeze.rst |
+| Outline | fixed at RTL freeze | 2313.60 x 1542.24 um, 3.568 mm2 | sign-off goals |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | sign-off mutants |
+| Coverage | 90% lines and branches | 95.6% lines, 92.1% branches | sign-off coverage |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | clk_core 2.588 ns max, skew 0.611 ns with the SRAM clock pins (0.285 ns over registers); clk_sample 1.392 ns, 0.101 ns | project clock check, slow corner |
+| Spare cells | 3% of cell area, 60 um reach | 3.38%, 50.7 um, every spare flop on a shared leaf | project spare check |
+| Static IR drop | 3% per rail | 0.137% (1.64 mV) at 96.9 mW | sign-off ir |
+| Routing, DRC and LVS | clean | clean (density not checked by sign-off) | sign-off routing, drc, lvs |
+| RTL equivalence | every register shown equal | 7 of 7 items | sign-off rtl |
+| Clock-domain crossings | every crossing of a listed scheme | the core reset crossing fails | sign-off crossings |
+| Antenna, strict deck | ratio at most 220 | 267.2 at an SRAM input, 10 gates over 220 | runs/antenna_strict.rst |
+| Stepping B, layers below Metal1 | unchanged | XOR empty on 10 layers | make stepping-b-xor |
+
+## Status
+
+Neither revision is signed off. Stepping A's sign-off gives SIGNOFF OPEN:
+every check passes but clock-domain crossings, where the core reset's
+synchronizer feeds six unit retiming stages where the reset scheme wants
+one. Setup, hold, recovery, electrical rules, routing, DRC, LVS, static IR
+drop and RTL equivalence pass. The project's checks pass but the clock
+check, whose clk_core skew of 0.611 ns counts the led SRAM clock pins, and
+the strict antenna deck finds ten gates over 220 at SRAM inputs. Each open
+item is in [signoff/pending](signoff/pending) with its figure and cause.
+
+Stepping B is built from stepping A's routed database by a metal-only ECO
+that rewires five spare groups and routes only the touched nets; the GDS
+XOR below Metal1 is empty, and its sign-off gives SIGNOFF FAIL on the same
+reset crossing and on its record, which no run with `--record` has written
+yet; its other 29 checks pass, the rtl check among them proving the
+metal-changed netlist equal to the patched RTL. The release runs
+(`signoff run --release`) were not made.
+
+The back end's closure is recorded in
+[runs/signoff_closed.rst](runs/signoff_closed.rst), its findings in section
+4 of the design review, and every run in [runs/runs.rst](runs/runs.rst).
+
+## RTL freeze
+
+The RTL was frozen at commit a77a311, and the outline was fixed from its
+synthesis (runs/freeze.rst). Later changes each came from a report: the
+reset tree (recovery misses), and the register bits that hold constants or
+are never read (the RTL equivalence check).
 
 ## Tools
 
@@ -65,20 +90,37 @@ The test command, which CI (`.ci/run`) calls, is
 
     make ci
 
-It lints the RTL, runs `signoff run signoff/ulmod.toml --only
-lock,design,bench,mutants`, the flow through placement, `signoff run --early`
-on the placed database, and the floorplan and scan check. The back end (clock
-trees, global and detailed route, the routed-layout ECO, fill, final views and
-GDS) is not part of CI, since it takes about 1 hour 20 minutes on 8 threads.
+It lints the RTL, runs the unit benches, `signoff run signoff/ulmod.toml
+--only lock,design,bench,mutants,coverage`, the flow through placement,
+`signoff run --early` on the placed database, the floorplan and scan check,
+and the project scripts' own tests. The back end is not part of CI. CI
+took 35 minutes on a loaded machine (8919ac7), over its aim of 20.
 
-`make signoff` builds everything from the sources to the GDS, runs
-`signoff run signoff/ulmod.toml` on it, and then the project's own checks
-(four-state reset simulation, scan shift, clock insertion and skew, spare
-cells, TopMetal2) on the same layout; it fails if either fails. `make final`
-stops at the GDS, and `make feed-points` writes the IR-drop feed points of
-signoff/ulmod.power.toml again from the grid. Other targets: `make bench`,
-`make mutants`, `make coverage`, `make units` (unit benches against the
-models), `make cases` (regenerates tests/cases from the model), `make place`.
+`make signoff` builds both revisions from the sources and judges them. For
+stepping A it runs the flow to GDS (synthesis, floorplan, placement with
+spare cells and scan, clock trees, global and detailed route, the routed-
+layout ECO, fill, final views), `signoff run signoff/ulmod.toml`, and the
+project's own checks on the same layout (four-state reset simulation, scan
+shift through every chain, clock insertion and skew, spare cells,
+TopMetal2). For stepping B it applies the patches in eco/ to a copy of the
+sources, makes the metal change on stepping A's routed database (flow/eco_b.tcl,
+routing only the touched nets with every other wire held), synthesizes the
+patched RTL, runs `signoff run signoff/ulmod_b.toml`, and XORs the two GDS
+files on every layer below Metal1. Every step runs even when an earlier one
+fails, and the target fails if any does. It takes about four hours on this
+machine.
+
+`make views` writes the hand-off views of both revisions into build/views:
+GDS, LEF abstract, Liberty models at the slow and fast corners (one corner a
+session, from constraints without drivers), netlists with and without supply
+pins, SPEF at both corners and the SDC of each mode. `make final` stops at
+stepping A's GDS, `make stepping-b` at stepping B's, `make correlation`
+tables sign-off's worst endpoints against the flow's stages, and `make
+feed-points` writes the IR-drop feed points of signoff/ulmod.power.toml
+again from the grid. Other targets: `make bench`, `make mutants`, `make
+coverage`, `make units`, `make cases` (regenerates tests/cases from the model
+for both steppings), `make stepping-b-probe` (the clock-gate enables of
+stepping B's empty symbols), `make place`.
 
 `build/` is where every result goes. Make it a link to a cache folder if the
 results must survive a new checkout.
