@@ -100,7 +100,7 @@ signoff: final $(FLOW_BUILD)/reports/place.json
 	  openroad -no_init -no_splash -exit scripts/feed_points.tcl
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks \
+	$(MAKE) --no-print-directory -k checks \
 	  CLOCK_SPEF_SLOW=$(abspath $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef) \
 	  CLOCK_SPEF_FAST=$(abspath $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef) || status=1; \
 	if $(MAKE) --no-print-directory stepping-b stepping-b-synth; then \
