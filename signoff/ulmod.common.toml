@@ -30,25 +30,20 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 # -----------------------------------------------------------------------------
 
 # Each reset port clears its own domain through a two-stage reset
-# synchronizer and a third stage in every unit. The port clears all stages at
-# once. The synchronizer output is the only D of the unit stages, and is
-# still low when the port lets their clears go, so the release is resolved in
-# the synchronizer alone and every unit stage of a domain rises on one edge.
+# synchronizer, which is the only logic that the port reaches. The
+# synchronizer output clears one retiming stage in every unit and is its
+# release, so every unit stage of a domain rises on one edge.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n"]
-to     = ["u_rst_core.stage1_q", "u_rst_core.stage2_q",
-          "u_rst_top.stage_q", "u_sched.u_rst_stage.stage_q", "u_precoder.u_rst_stage.stage_q",
-          "u_mapper.u_rst_stage.stage_q", "u_ifft.u_rst_stage.stage_q", "u_txout.u_rst_core_stage.stage_q"]
-stages = 3
-reason = "core reset, asserted at once and released through two clk_core stages and one stage in each unit"
+to     = ["u_rst_core.stage1_q", "u_rst_core.stage2_q"]
+reason = "core reset, asserted at once and released through two clk_core stages"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_sample_n"]
-to     = ["u_rst_sample.stage1_q", "u_rst_sample.stage2_q", "u_txout.u_rst_sample_stage.stage_q"]
-stages = 3
-reason = "sample reset, asserted at once and released through two clk_sample stages and one stage in txout"
+to     = ["u_rst_sample.stage1_q", "u_rst_sample.stage2_q"]
+reason = "sample reset, asserted at once and released through two clk_sample stages"
 
 # Each reset port is also seen as a level in the other domain, so that a
 # reset of one side alone clears both sides of the output FIFO

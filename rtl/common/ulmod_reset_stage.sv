@@ -13,19 +13,22 @@ module ulmod_reset_stage (
 
   logic stage_q;
 
-  // The port clears the stage directly. Its release needs no synchronizing,
-  // because rst_sync_n stays low for at least one more edge, so the stage
-  // samples a low D whenever its clear lets go.
+  // The synchronizer output both clears the stage and is its release. It
+  // falls as soon as the port does, since the port clears the synchronizer,
+  // so the stage enters reset with the port. Its clear lets go on the edge
+  // at which the synchronizer output rises, and the stage rises on the next
+  // edge, so every stage of a clock rises on one edge. The port itself
+  // reaches only the synchronizer, which resolves the release alone.
   //
   // The stages of one clock share D, clock and clear, and a flat synthesis
   // merges them into one flop that again drives every unit. The keep
   // attribute holds each stage in its own unit.
   (* keep *)
-  always_ff @(posedge clk or negedge rst_port_n) begin
-    if (!rst_port_n) begin
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
       stage_q <= 1'b0;
     end else begin
-      stage_q <= rst_sync_n;
+      stage_q <= 1'b1;
     end
   end
 
