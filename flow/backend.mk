@@ -43,8 +43,13 @@ export CTS_REGION_BUFFER    = sg13g2_buf_4
 # shorter steps only add stages to the insertion delay
 export CLOCK_TRUNK_STEP = 400
 
-# SRAM clock pins lead the mean register arrival at the slow corner
-export SRAM_CLOCK_LEAD = 0.30
+# SRAM clock pins lead the mean register arrival at the slow corner. On the
+# layout of 6139f68 a lead of 0.30 ns put u_ifft_buf0's clock pin 0.611 ns
+# before the latest register, over the 0.6 ns skew limit, while the SRAM read
+# paths into their rdata registers had 1.17 ns or more of setup slack and the
+# writes 1.88 ns. A lead of 0.10 ns keeps a small hold margin at the SRAM
+# inputs and leaves the skew about 0.2 ns under the limit.
+export SRAM_CLOCK_LEAD = 0.10
 
 # Setup margin of the repairs after the tree and at global route. On the
 # layout of e67a89f the worst endpoints read 1.2 ns better at global route
