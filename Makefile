@@ -90,8 +90,11 @@ ci: lint units function place flow-gates early check-floorplan flow-gates-test c
 
 # Both revisions from the sources: stepping A to GDS, the sign-off command
 # and the project's own checks on it, then stepping B's metal change on
-# stepping A's database, its sign-off and the GDS XOR below Metal1. Every
-# step runs even when an earlier one fails, and the target fails if any does.
+# stepping A's database, its sign-off and the GDS XOR below Metal1. Stepping
+# B is built while stepping A's sign-off runs, and the project's checks run
+# beside stepping B's sign-off; each writes a log under build/ that is
+# printed when it ends. Every step runs even when an earlier one fails, and
+# the target fails if any does.
 SIGNOFF_OUT   := $(BUILD)/signoff/ulmod
 SIGNOFF_FLAGS ?=
 
@@ -99,16 +102,22 @@ signoff: final $(FLOW_BUILD)/reports/place.json
 	FEED_DB=$(FINAL_DIR)/ulmod.odb FEED_OUT=$(FINAL_DIR)/ulmod.power.toml \
 	  openroad -no_init -no_splash -exit scripts/feed_points.tcl
 	@status=0; \
+	$(MAKE) --no-print-directory stepping-b stepping-b-synth > $(BUILD)/signoff_stepping_b_build.log 2>&1 & build_b=$$!; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks \
 	  CLOCK_SPEF_SLOW=$(abspath $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef) \
-	  CLOCK_SPEF_FAST=$(abspath $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef) || status=1; \
-	if $(MAKE) --no-print-directory stepping-b stepping-b-synth; then \
+	  CLOCK_SPEF_FAST=$(abspath $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef) \
+	  > $(BUILD)/signoff_checks.log 2>&1 & checks=$$!; \
+	if wait $$build_b; then \
+	  tail -n 5 $(BUILD)/signoff_stepping_b_build.log; \
 	  $(SIGNOFF) run signoff/ulmod_b.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory stepping-b-xor || status=1; \
 	else \
+	  tail -n 30 $(BUILD)/signoff_stepping_b_build.log; \
 	  echo "signoff: stepping B was not built"; status=1; \
 	fi; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/signoff_checks.log; \
 	exit $$status
 
 # Sign-off's worst endpoints against the flow's stages on the same layout
