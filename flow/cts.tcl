@@ -779,6 +779,29 @@ foreach net [clock_tree_nets] {
 figure trunk_nets $trunks
 
 # ----------------------------------------------------------------------------
+# Tree names
+# ----------------------------------------------------------------------------
+
+# The tree builder names the buffers and nets below a region net that holds
+# a / with the / escaped (clkbuf_leaf_0_u_ifft\/clknet_region_3_...), 1,996
+# of them on the layout of 6139f68. The SPEF that the routing and ECO stages
+# extract writes them so, its reader drops the escape and finds no such net,
+# and those stages timed the gated trees on estimates. They take a plain /
+# here, as every other name of the flat layout has; the final stage keeps
+# its own pass for any that a later stage makes.
+set unescaped 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[string first "\\/" $name] >= 0} {
+    if {![$object rename [string map {"\\/" "/"} $name]]} {
+      error "cts: could not rename $name"
+    }
+    incr unescaped
+  }
+}
+figure unescaped_names $unescaped
+
+# ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
 
