@@ -282,7 +282,7 @@ closed layout are in runs/signoff_closed.rst.
      - Two control mutants of the mapper survive (93, 95).
      - low
      - No port shows either from the mutation runs' start state; both stay
-       listed as misses (verification section 5), as does survivor 18 of
+       listed as misses (verification section 5), as does survivor 17 (18 before 1451fb6) of
        the reset tree. CI runs coverage with the bench and mutants.
      - Sign-off mutants (29 of 30, 18 of 20 control) and coverage (95.6%
        lines, 92.1% branches); CI.

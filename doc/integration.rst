@@ -204,9 +204,9 @@ every output                                         20 fF
 Each clock domain has an active-low reset pin, ``rst_core_n`` for clk_core
 and ``rst_sample_n`` for clk_sample. The reset tree of a domain is a two-flop
 synchronizer at the top level followed by one retiming flop in each unit of
-the domain, as given in section 2 of the specification. Every flop of the
-tree is cleared directly by the pin, so the whole domain enters reset as
-soon as the pin falls. The path from each reset pin to the clears is bounded
+the domain, as given in section 2 of the specification. The pin clears the
+two synchronizer flops directly, and the synchronizer output clears every
+retiming flop, so the whole domain enters reset as soon as the pin falls. The path from each reset pin to the clears is bounded
 to 9.30 ns without a hold check, and the pins need no timing relation to
 their clocks at the boundary.
 

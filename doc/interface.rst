@@ -610,10 +610,12 @@ unit's retiming stage of its destination domain.
 ====================== ========== ========== ==================================
 Signal                 From       To         Crossing
 ====================== ========== ========== ==================================
-rst_core_n             port       clk_core   reset synchronizer, and the clear
-                                             of every clk_core retiming stage
-rst_sample_n           port       clk_sample reset synchronizer, and the clear
-                                             of the clk_sample retiming stage
+rst_core_n             port       clk_core   two-stage reset synchronizer,
+                                             whose output clears and releases
+                                             every clk_core retiming stage
+rst_sample_n           port       clk_sample two-stage reset synchronizer,
+                                             whose output clears and releases
+                                             the clk_sample retiming stage
 rst_core_n             port       clk_sample two-flop synchronizer, clears the
                                              FIFO read side
 rst_sample_n           port       clk_core   two-flop synchronizer, clears the
@@ -639,7 +641,10 @@ clk_sample cycles, and the 9.30 ns bound of the pointers is sufficient.
 ----------
 
 rst_core_n and rst_sample_n are asserted asynchronously and released through
-a two-stage synchronizer and one retiming stage in their own domain. If a
+a two-stage synchronizer and one retiming stage in their own domain. The port
+clears only the synchronizer; its output clears the retiming stages, so
+they enter reset with the port and leave it one edge after the synchronizer
+output rises. If a
 port is first high at edge e of its clock, the registers of its domain are
 first clocked out of reset at edge e + 3 (section 2 of the specification). A
 reset of either domain also clears both sides of the output FIFO. Each FIFO

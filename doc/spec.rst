@@ -62,11 +62,14 @@ Each domain has its own active-low reset port, ``rst_core_n`` and
 ``rst_sample_n``, and its own reset tree. A tree is a two-flop synchronizer
 at the top level (``u_rst_core``, ``u_rst_sample``) followed by one retiming
 flop (ulmod_reset_stage) in every unit of the domain and one for the top
-level. Every flop of the tree is cleared directly by the port, so the whole
-domain enters reset as soon as the port falls. The synchronizer output drives
-only the D inputs of the retiming flops of its domain. The release is
-therefore resolved in one place for each domain, and all retiming flops of a
-domain rise on the same clock edge. Each retiming flop is placed in its
+level. The port clears the two synchronizer flops directly and reaches no
+other flop. The synchronizer output clears every retiming flop of its domain
+and is also its release: the retiming flop's D is a constant one, so it
+follows the synchronizer output one edge later. When the port falls, the
+synchronizer output falls with it and clears the retiming flops at once, so
+the whole domain enters reset as soon as the port falls. The release is
+resolved in the synchronizer alone, and all retiming flops of a domain rise
+on the same clock edge. Each retiming flop is placed in its
 unit's region and drives the asynchronous clears of that unit only, so that
 every recovery path stays inside one region. The retiming flops are listed in
 the following table.

@@ -229,8 +229,9 @@ activity for the power analysis.
 =======================
 
 The mutation check and coverage run with lock, design and bench in
-``make function``, which ``make ci`` includes. The results on the current
-RTL are given in the following table.
+``make function``, which ``make ci`` includes. The results on the RTL of
+1451fb6 (``make function``) are given in the following table; they equal
+those of the RTL before it.
 
 =============================== ============================== ========
 Measure                         Result                         Minimum
@@ -245,7 +246,8 @@ Three more mutants, two of the whole draw and one of control, were proved to
 change no output. The three survivors below stay listed as misses, and
 neither the design nor the draw is changed to remove them.
 
-* Mutant 18 (all modules), ``rtl/ulmod.sv``, ``~core_top_rst_n`` inverted in
+* Mutant 17 (all modules; 18 in the draw before 1451fb6, whose reset stage
+  changed the numbering), ``rtl/ulmod.sv``, ``~core_top_rst_n`` inverted in
   the enable of the precoder clock gate. The gate stays open, and an idle
   precoder leaves reset one cycle later. Neither is seen at the ports. The
   stepping B probe checks this enable, but it runs on stepping B's sources
