@@ -185,9 +185,18 @@ foreach {unit boxes} $fences {
 # inflate the cells until the channels overflow
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
 
+# The placer stops at an overflow of 0.12 instead of its default 0.10. On
+# the netlist of 1451fb6 the main area reached 0.107 at iteration 940; once
+# the mapper's fence finished, its overflow rose to 0.134 and the last 32
+# iterations spread the cells from 3.81 to 5.69 m of wire, for a worst
+# slack of -12.0 ns (the layout of 6139f68 had stopped on a divergence at
+# the same point). Stopped at 0.12, both areas end before that jump, after
+# both timing-driven passes (30% and 15%): -0.73 ns at 3.73 m, where 0.15
+# gave -1.71 ns and 0.18 -1.21 ns, having missed the second pass.
 global_placement \
   -timing_driven \
   -routability_driven \
+  -overflow 0.12 \
   -density $::env(PLACE_DENSITY) \
   -timing_driven_net_reweight_overflow $::env(PLACE_TIMING_OVERFLOW)
 
