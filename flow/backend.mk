@@ -22,7 +22,7 @@ BACKEND_HASH  := $(FLOW_BUILD)/hash
 BACKEND_LOGS  := $(FLOW_BUILD)/logs
 # The back end runs on more threads than placement. Each count is fixed,
 # since a run repeats exactly only at the same count.
-BACKEND_CORES ?= 8
+BACKEND_CORES ?= 12
 BACKEND_RUN   := openroad -no_init -no_splash -threads $(BACKEND_CORES) -exit
 
 # ----------------------------------------------------------------------------

@@ -14,7 +14,7 @@ endif
 STEPB_BUILD   ?= $(abspath $(FLOW_BUILD)/../ulmod_b)
 STEPB_INPUT   ?= $(FINAL_DIR)/ulmod.odb
 STEPB_SYNTH   ?= $(abspath $(FLOW_BUILD)/../ulmod_b_synth)
-STEPB_CORES   ?= 2
+STEPB_CORES   ?= 4
 STEPB_RUN     := openroad -no_init -no_splash -threads $(STEPB_CORES) -exit
 
 # The patched copy of the sources, which eco/eco.mk makes

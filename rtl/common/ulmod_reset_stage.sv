@@ -32,7 +32,12 @@ module ulmod_reset_stage (
     end
   end
 
-  // Test mode hands reset control to the port
-  assign rst_out_n = scan_mode ? rst_port_n : stage_q;
+  // The output is also low while the synchronizer output is. In the
+  // hardware the clear already makes it so, but a two-state simulation that
+  // starts the synchronizer low and the stage high sees no falling edge on
+  // the clear, and would leave the unit out of reset until the first clock
+  // edge. The release is still the stage's alone, one edge after the
+  // synchronizer's. Test mode hands reset control to the port.
+  assign rst_out_n = scan_mode ? rst_port_n : (stage_q & rst_sync_n);
 
 endmodule
