@@ -67,9 +67,13 @@ other flop. The synchronizer output clears every retiming flop of its domain
 and is also its release: the retiming flop's D is a constant one, so it
 follows the synchronizer output one edge later. When the port falls, the
 synchronizer output falls with it and clears the retiming flops at once, so
-the whole domain enters reset as soon as the port falls. The release is
-resolved in the synchronizer alone, and all retiming flops of a domain rise
-on the same clock edge. Each retiming flop is placed in its
+the whole domain enters reset as soon as the port falls. Each retiming
+flop's output to its unit is also held low while the synchronizer output is
+low. In the hardware this changes nothing, since the clear already holds the
+flop low, but it keeps a two-state simulation that starts the synchronizer
+low and the flop high from leaving a unit out of reset until the first
+clock edge. The release is resolved in the synchronizer alone, and all
+retiming flops of a domain rise on the same clock edge. Each retiming flop is placed in its
 unit's region and drives the asynchronous clears of that unit only, so that
 every recovery path stays inside one region. The retiming flops are listed in
 the following table.

@@ -244,7 +244,10 @@ unity twiddle.
 The figures in the following table come from ``tests/unit/ifft/synth_ifft.sh``,
 which runs Yosys generic synthesis with the Kogge-Stone carry map and ABC
 mapping to the slow-corner library, then OpenROAD buffering and sizing with
-an ideal clock and no placement. The slack is therefore only a first check.
+an ideal clock and no placement. The slack is therefore only a first check,
+and it leaves recovery checks out, since the unplaced reset net of the unit
+cannot be buffered there; the flow builds that net as a tree and sign-off
+times it.
 
 ==============================  ===========  ===========
 Figure                          2 lanes      4 lanes

@@ -285,7 +285,10 @@ registered before any logic. ``tests/unit/mapper/synth_mapper.sh`` maps the
 unit with Yosys to the slow library (1.08 V, 125 C), with the Kogge-Stone
 adders and the speed script of the flow, and times it in OpenROAD after
 fanout repair, with an ideal clock, 0.279 ns of setup uncertainty and no
-wires. The results are given in the following table.
+wires. Recovery checks are left out, since the unplaced reset net of the
+unit cannot be buffered there (it read -3.68 ns once the reset stage's output
+was gated by the synchronizer output); the flow builds that net as a tree
+and sign-off times it. The results are given in the following table.
 
 ==========================  ================
 Quantity                    Result
