@@ -242,18 +242,39 @@ foreach {role name} [list enable scan_en clock $::env(SPARE_CLOCK)] {
 set enable_nets [tree_nets [dict get $roots enable]]
 
 # The core reset reaches the registers through one retiming stage per unit,
-# each followed by its scan-mode bypass multiplexer, whose output is the
-# root of that unit's tree
+# each followed by its output gate and scan-mode bypass, whose last net is
+# the root of that unit's tree. The gates after the stage are followed for
+# up to three levels of logic, through any cell without a clock pin.
+proc logic_outputs {net} {
+  set outputs {}
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || [$load findITerm CLK] ne "NULL"} {
+      continue
+    }
+    foreach pin [$load getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        lappend outputs [$pin getNet]
+      }
+    }
+  }
+  return $outputs
+}
 set reset_nets [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {(^|[./])u_rst_(stage|top|core_stage)\.stage_q} [$inst getName]]} {
     continue
   }
-  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-    set load [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[$load getMaster] getName]]} {
-      set reset_nets [dict merge $reset_nets [tree_nets [[$load findITerm X] getNet]]]
+  set level [list [[$inst findITerm Q] getNet]]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $level {
+      foreach output [logic_outputs $net] {
+        set reset_nets [dict merge $reset_nets [tree_nets $output]]
+        lappend next $output
+      }
     }
+    set level $next
   }
 }
 if {[dict size $reset_nets] == 0} {
