@@ -752,7 +752,7 @@ read_built_constraints -placement
 
 repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10
 
-repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -match_cell_footprint
+repair_setup_without_chains $::env(SETUP_REPAIR_MARGIN) -placement
 repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) -match_cell_footprint
 
 detailed_placement

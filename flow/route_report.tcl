@@ -240,3 +240,54 @@ proc stage_picture {name {settings {}}} {
   }
   save_image -resolution 2.0 {*}$options [file join $::env(FLOW_BUILD) $name.png]
 }
+
+# ----------------------------------------------------------------------------
+# Buffer chains of setup repair
+# ----------------------------------------------------------------------------
+
+# repair_timing's rebuffering can string dozens of one-load buffers in
+# series on a path and then fail on it. On the tree of ddfe734 one chain of
+# 34 sg13g2_buf_1 (rebuffer31229 to 31262) added 4 ns to the precoder
+# butterfly's paths, and 298 such buffers in all left -1.829 ns; without
+# them the same placement read -0.882 ns, with no hold slack lost. Each
+# buffer named *rebuffer* whose output drives one load, next to another
+# such buffer, is removed, and setup is repaired again by resizing and pin
+# swaps only, so that no new chain is made. remove_buffers strips every
+# buffer when given no names, so it is called only with a list.
+proc rebuffer_chain_members {} {
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![chain_buffer $inst]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {($driver ne "NULL" && [chain_buffer [$driver getInst]]) || [chain_buffer [[lindex $loads 0] getInst]]} {
+      lappend members [$inst getName]
+    }
+  }
+  return $members
+}
+
+proc chain_buffer {inst} {
+  return [expr {[string match *rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+
+proc repair_setup_without_chains {margin parasitics} {
+  repair_timing -setup -setup_margin $margin -match_cell_footprint
+  set members [rebuffer_chain_members]
+  figure rebuffer_chain_buffers_removed [llength $members]
+  if {[llength $members] > 0} {
+    remove_buffers {*}$members
+    estimate_parasitics $parasitics
+    repair_timing -setup -setup_margin $margin -match_cell_footprint -sequence "unbuffer,sizeup,swap"
+  }
+}
