@@ -164,7 +164,8 @@ outcome is in the last column. The following table lists them.
 The routed layout of e67a89f gave SIGNOFF FAIL. Each class of miss became a
 finding, in the order in which each rests on the one before. The table gives
 the failing case, the fix and the run that covers it; the figures of the
-closed layout are in runs/signoff_closed.rst.
+closed layout are in runs/signoff_closed.rst. C11 to C13 were found in the
+flow runs after 6139f68 (runs/flow_dfdaf09.rst).
 
 .. list-table::
    :header-rows: 1
@@ -207,16 +208,21 @@ closed layout are in runs/signoff_closed.rst.
        capacitance on the same nets.
      - high
      - A retiming stage in every unit behind each domain's synchronizer,
-       cleared by the port and released on one edge (specification section
-       2); repairs with their own limits (C1) and again on the ECO's
-       extraction.
+       released on one edge (specification section 2); repairs with their
+       own limits (C1) and again on the ECO's extraction. The stages are
+       cleared by the synchronizer output, so the port reaches only the
+       synchronizer (1451fb6), and each stage's output is also held low
+       while the synchronizer output is (ddfe734), since a two-state
+       simulation that started the synchronizer low and a stage high left
+       the unit out of reset (txout unit bench, one random start).
      - Bench runs reset_core, reset_sample and reset_both (release in
        e + 3, first strobe in e + 2, resets in mapping passes); sign-off
        slack (recovery, removal) and electrical pass on the layout of
-       6139f68. Sign-off crossings fails there: the synchronizer's second
-       stage feeds six unit stages, where the reset scheme wants one
-       flip-flop. Clearing the unit stages from the synchronizer's output
-       is the next change (signoff/pending).
+       6139f68, where sign-off crossings failed on the synchronizer's
+       second stage feeding six unit stages. txout unit bench (75 runs);
+       sign-off crossings alone on the tree stage's database of dfdaf09
+       (8 of 8, runs/flow_dfdaf09.rst); no routed layout of the fix has
+       been judged yet.
    * - C4
      - The routed-layout ECO repaired setup to +0.165 ns on its own
        extraction, but its detailed route cut 26 of the 57 clock trunk
@@ -246,8 +252,12 @@ closed layout are in runs/signoff_closed.rst.
        connected after the tree to leaves that drive working registers.
      - scripts/spare_check.tcl (PASS, 50.7 um, 339 of 339 flops on shared
        leaves) and sign-off clocks (PASS) on the layout of 6139f68. The
-       project's clock check reads clk_core skew 0.611 ns there, over 0.6 ns,
-       with the led SRAM clock pins (signoff/pending).
+       project's clock check read clk_core skew 0.611 ns there, over 0.6 ns,
+       with the SRAM clock pins led by 0.30 ns for read paths that had
+       1.17 ns of slack; the lead is 0.10 ns from 8eb95f5. The tree stage
+       of dfdaf09 reads 0.318 ns over registers, with the SRAM pins at most
+       0.187 ns ahead of the mean register arrival; the clock check has not
+       yet run on a routed layout of it.
    * - C7
      - 2,588 of 7,327 registers and 231 SRAM inputs were not shown equal to
        the RTL: arrays joined into one word, tables retimed, state
@@ -275,9 +285,12 @@ closed layout are in runs/signoff_closed.rst.
        not been run.
      - medium
      - The stricter deck is run on the final GDS. On the layout of 6139f68
-       it finds ten gates over 220 at SRAM inputs (worst 267.2); diodes
-       beside those inputs before global routing are not yet in the flow.
-     - runs/antenna_strict.rst.
+       it found ten gates over 220 at SRAM inputs (worst 267.2). From
+       8eb95f5 every SRAM signal input but the clock, and every gate that an
+       SRAM output drives, gets an sg13g2_antennanp before the tree (2,276
+       diodes).
+     - runs/antenna_strict.rst (6139f68). No GDS with the diodes has been
+       built yet.
    * - C10
      - Two control mutants of the mapper survive (93, 95).
      - low
@@ -286,3 +299,34 @@ closed layout are in runs/signoff_closed.rst.
        the reset tree. CI runs coverage with the bench and mutants.
      - Sign-off mutants (29 of 30, 18 of 20 control) and coverage (95.6%
        lines, 92.1% branches); CI.
+   * - C11
+     - On the netlist of 1451fb6 the global placer's last 32 iterations,
+       after the mapper's fence had finished, spread the cells from 3.81 to
+       5.69 m of wire: -12.0 ns at global placement, and after the tree
+       -1.07 ns with 3.0 ns of clk_core insertion.
+     - high
+     - The placer stops at an overflow of 0.12, after both timing-driven
+       passes and before that phase (07128ac).
+     - The global placement of 07128ac (-0.73 ns, 3.73 m) and of ddfe734
+       (-0.87 ns, 3.82 m). The stop at 0.12 leaves the placement report's
+       trial route with 118 overflow in channel A's west half, against 3 on
+       6139f68, and 120 without the SRAM diodes, so the placement and not
+       the diodes causes it; this finding is open (runs/flow_dfdaf09.rst).
+   * - C12
+     - The tree stage's setup repair strung one-load buffers in chains, 34
+       in series (4 ns) on the precoder butterfly's paths, 298 in all:
+       -1.829 ns after the tree of a3cd2bf.
+     - high
+     - The chains are removed after the repair, and setup is repaired
+       again by resizing and pin swaps only (dfdaf09): -0.642 ns on the
+       same database, no hold slack lost.
+     - The tree stage of dfdaf09 (-0.569 ns, 298 chain buffers removed;
+       runs/flow_dfdaf09.rst).
+   * - C13
+     - The routing and ECO stages timed about 2,000 tree buffers and nets
+       whose names held an escaped /, which their SPEF reader dropped, on
+       estimates; only the final stage renamed them.
+     - medium
+     - The tree stage gives them a plain / (130cce1).
+     - unescaped_names in the tree stage's figures (1,984 on dfdaf09); the
+       correlation with sign-off on a routed layout is still to be made.

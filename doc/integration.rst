@@ -512,11 +512,14 @@ Stepping B        SIGNOFF FAIL on crossings (reset/rst_core_n, as       SIGNOFF 
                   and goals among them.
 ================  ====================================================  ====================
 
-The reset item needs an RTL change, in which the unit retiming stages are
-cleared by the synchronizer's output instead of the port, with two-stage
-entries. It has not been run through layout. The early end of the skew is
-an SRAM clock pin, which the tree clocks ahead of the registers on purpose
-(section 2.3).
+The reset item's RTL change is on main (1451fb6, ddfe734): the unit
+retiming stages are cleared and released by the synchronizer output, with
+two-stage entries, and sign-off's crossings check alone passes on the tree
+stage's database of dfdaf09. The early end of the skew was an SRAM clock
+pin, which the tree clocks ahead of the registers on purpose (section 2.3);
+its lead is 0.10 ns from 8eb95f5, and the tree stage of dfdaf09 has the
+SRAM pins at most 0.187 ns ahead of the mean register arrival. Neither is
+yet judged on a routed layout (runs/flow_dfdaf09.rst).
 
 The slack and electrical checks of that run failed only on rows of
 signoff/pending that had no miss left, and its record check failed on

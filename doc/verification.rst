@@ -281,6 +281,15 @@ The following points are not covered by these runs.
 * The clock-gate enables are checked only by the stepping B probe, which
   sign-off does not run. No bench checks stepping A's gates.
 * Scan mode is held off (``scan_en`` and ``scan_mode`` low).
+* The sign-off bench did not show the power-up fault of 1451fb6, in which
+  a unit reset stage that a two-state simulation starts high, behind a
+  synchronizer that it starts low, saw no falling edge on its clear and
+  left its unit out of reset until the first clock edge. The txout unit
+  bench showed it under one random start of 75 (reset_both_21900_228700,
+  the phasor's look-ahead assertion at the first edge); ddfe734 holds the
+  stage output low while the synchronizer output is. The sign-off bench
+  passed 15 of 15 on 1451fb6, so its starts did not reach that state, and
+  only the unit bench covers it.
 
 7. Regenerating the cases
 =========================

@@ -42,28 +42,49 @@ checkout as described there) unless another run is named.
 | Static IR drop | 3% per rail | 0.137% (1.64 mV) at 96.9 mW | sign-off ir |
 | Routing, DRC and LVS | clean | clean (density not checked by sign-off) | sign-off routing, drc, lvs |
 | RTL equivalence | every register shown equal | 7 of 7 items | sign-off rtl |
-| Clock-domain crossings | every crossing of a listed scheme | the core reset crossing fails | sign-off crossings |
+| Clock-domain crossings | every crossing of a listed scheme | the core reset crossing fails on 6139f68; 8 of 8 on the tree database of dfdaf09 (crossings alone) | sign-off crossings |
 | Antenna, strict deck | ratio at most 220 | 267.2 at an SRAM input, 10 gates over 220 | runs/antenna_strict.rst |
 | Stepping B, layers below Metal1 | unchanged | XOR empty on 10 layers | make stepping-b-xor |
 
 ## Status
 
-Neither revision is signed off. Stepping A's sign-off gives SIGNOFF OPEN:
-every check passes but clock-domain crossings, where the core reset's
-synchronizer feeds six unit retiming stages where the reset scheme wants
-one. Setup, hold, recovery, electrical rules, routing, DRC, LVS, static IR
-drop and RTL equivalence pass. The project's checks pass but the clock
-check, whose clk_core skew of 0.611 ns counts the led SRAM clock pins, and
-the strict antenna deck finds ten gates over 220 at SRAM inputs. Each open
-item is in [signoff/pending](signoff/pending) with its figure and cause.
+Neither revision is signed off. The figures above are those of the layout
+of 6139f68, the last one built to GDS and judged. Its sign-off gave SIGNOFF
+OPEN: every check passed but clock-domain crossings, where the core reset's
+synchronizer fed six unit retiming stages where the reset scheme wants one.
+The project's checks passed but the clock check, whose clk_core skew of
+0.611 ns counted the led SRAM clock pins, and the strict antenna deck found
+ten gates over 220 at SRAM inputs.
+
+Each of the three has a fix on main, and none is yet judged on a routed
+layout (runs/flow_dfdaf09.rst):
+
+- Reset crossing (1451fb6, ddfe734): the unit stages are cleared and
+  released by the synchronizer output, so the port reaches only the
+  synchronizer. Sign-off's crossings check alone passes 8 of 8 on the tree
+  stage's database of dfdaf09. Bench, mutants and coverage are unchanged,
+  and CI passed on a3cd2bf.
+- clk_core skew (8eb95f5): the SRAM clock lead is 0.10 ns. The tree stage
+  of dfdaf09 reads 0.318 ns over registers, with the SRAM pins at most
+  0.187 ns ahead of the mean register arrival.
+- Antennas (8eb95f5): a diode beside every SRAM signal input but the clock
+  and beside every gate an SRAM output drives (2,276). On dfdaf09 the
+  placement report's trial route had 118 overflow, against 3 on 6139f68, and
+  global routing ended its first route over capacity (section 5 of that
+  record).
+
+The tree stage of dfdaf09 misses setup by 0.569 ns on the precoder
+butterfly's adder chains, after removing 298 chain buffers that setup
+repair had strung (C12 of the design review). Open items are listed in
+[signoff/pending](signoff/pending) with their figures and causes.
 
 Stepping B is built from stepping A's routed database by a metal-only ECO
-that rewires five spare groups and routes only the touched nets; the GDS
-XOR below Metal1 is empty, and its sign-off gives SIGNOFF FAIL on the same
-reset crossing and on its record, which no run with `--record` has written
-yet; its other 29 checks pass, the rtl check among them proving the
-metal-changed netlist equal to the patched RTL. The release runs
-(`signoff run --release`) were not made.
+that rewires five spare groups and routes only the touched nets. On the
+layout of 6139f68 the GDS XOR below Metal1 was empty, and its sign-off gave
+SIGNOFF FAIL on the same reset crossing and on its record, which no run
+with `--record` has written yet; its other 29 checks passed, the rtl check
+among them proving the metal-changed netlist equal to the patched RTL. The
+release runs (`signoff run --release`) were not made.
 
 The back end's closure is recorded in
 [runs/signoff_closed.rst](runs/signoff_closed.rst), its findings in section
@@ -73,8 +94,9 @@ The back end's closure is recorded in
 
 The RTL was frozen at commit a77a311, and the outline was fixed from its
 synthesis (runs/freeze.rst). Later changes each came from a report: the
-reset tree (recovery misses), and the register bits that hold constants or
-are never read (the RTL equivalence check).
+reset tree (recovery misses), the register bits that hold constants or
+are never read (the RTL equivalence check), and the reset stages cleared by
+the synchronizer output (the crossings check, 1451fb6 and ddfe734).
 
 ## Tools
 
@@ -94,7 +116,7 @@ It lints the RTL, runs the unit benches, `signoff run signoff/ulmod.toml
 --only lock,design,bench,mutants,coverage`, the flow through placement,
 `signoff run --early` on the placed database, the floorplan and scan check,
 and the project scripts' own tests. The back end is not part of CI. CI
-took 35 minutes on a loaded machine (8919ac7), over its aim of 20.
+took 38 minutes on a loaded machine (a3cd2bf, 2,285 s), over its aim of 20.
 
 `make signoff` builds both revisions from the sources and judges them. For
 stepping A it runs the flow to GDS (synthesis, floorplan, placement with
@@ -107,8 +129,10 @@ sources, makes the metal change on stepping A's routed database (flow/eco_b.tcl,
 routing only the touched nets with every other wire held), synthesizes the
 patched RTL, runs `signoff run signoff/ulmod_b.toml`, and XORs the two GDS
 files on every layer below Metal1. Every step runs even when an earlier one
-fails, and the target fails if any does. It takes about four hours on this
-machine.
+fails, and the target fails if any does. Stepping B is built while
+stepping A's sign-off runs, and the project's checks run beside stepping
+B's sign-off. The whole target took about four hours on this machine at
+6139f68, with the back end on 8 threads; it now runs on 12.
 
 `make views` writes the hand-off views of both revisions into build/views:
 GDS, LEF abstract, Liberty models at the slow and fast corners (one corner a
