@@ -99,3 +99,13 @@ run that decided something is in this folder.
      - clean
      - 1.243 placed
      - signoff_closed.rst, setup_paths.rst, rtl_equivalence.rst, antenna_strict.rst
+   * - reset_antenna
+     - dfdaf09 (make signoff from a clean checkout, still running when recorded)
+     - global route; crossings alone on the tree database
+     - -0.569 after the tree (flow)
+     - -13.2 after the tree (flow)
+     - +0.083 fast after the tree (flow)
+     - 180 (first whole route; 118 in the placement report)
+     - not run
+     - 1.196 placed
+     - flow_dfdaf09.rst
