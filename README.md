@@ -63,7 +63,7 @@ layout (runs/flow_dfdaf09.rst):
   released by the synchronizer output, so the port reaches only the
   synchronizer. Sign-off's crossings check alone passes 8 of 8 on the tree
   stage's database of dfdaf09. Bench, mutants and coverage are unchanged,
-  and CI passed on a3cd2bf.
+  and CI passed on a3cd2bf and ddeb497.
 - clk_core skew (8eb95f5): the SRAM clock lead is 0.10 ns. The tree stage
   of dfdaf09 reads 0.318 ns over registers, with the SRAM pins at most
   0.187 ns ahead of the mean register arrival.
@@ -116,7 +116,7 @@ It lints the RTL, runs the unit benches, `signoff run signoff/ulmod.toml
 --only lock,design,bench,mutants,coverage`, the flow through placement,
 `signoff run --early` on the placed database, the floorplan and scan check,
 and the project scripts' own tests. The back end is not part of CI. CI
-took 38 minutes on a loaded machine (a3cd2bf, 2,285 s), over its aim of 20.
+took 36 minutes on a loaded machine (ddeb497, 2,167 s), over its aim of 20.
 
 `make signoff` builds both revisions from the sources and judges them. For
 stepping A it runs the flow to GDS (synthesis, floorplan, placement with
