@@ -288,15 +288,16 @@ fanout repair, with an ideal clock, 0.279 ns of setup uncertainty and no
 wires. Recovery checks are left out, since the unplaced reset net of the
 unit cannot be buffered there (it read -3.68 ns once the reset stage's output
 was gated by the synchronizer output); the flow builds that net as a tree
-and sign-off times it. The results are given in the following table.
+and sign-off times it. The results of the run in CI at ddeb497 are given
+in the following table.
 
 ==========================  ================
 Quantity                    Result
 ==========================  ================
-cells                       10,469
-flip-flops                  1,251
+cells                       10,395
+flip-flops                  1,252
 cell area                   0.151 mm2
-worst setup slack           3.41 ns
+worst setup slack           3.87 ns
 ==========================  ================
 
 With the default adders of Yosys the unit has about 8,200 cells. Either
