@@ -139,7 +139,36 @@ step is a placement that keeps the trial route's overflow near that of
 6139f68 without the late spreading of section 2 (C11 in the design
 review).
 
-6. Not done in this run
+6. Placement trials after the run
+=================================
+
+Two placements were made afterwards from the same grid database of ddfe734,
+each through the spare, stitch, repair and detail-placement stages (with
+the diodes) and the placement report, on 4 threads, to tell the stopping
+point from the density target.
+
+================================  ==========  ==========  =================
+Global placement                  WNS at GP   WNS placed  Trial-route
+                                  (ns)        (ns)        overflow (edges)
+================================  ==========  ==========  =================
+stop at 0.12, density 0.72 (run)  -0.87       -0.824      118 (85)
+stop at 0.10, density 0.72        -0.56       +0.023      3,641 (3,461)
+stop at 0.12, density 0.68        -1.40       -0.563      489 (419)
+layout of 6139f68 (0.10, 0.72)    +0.55       +0.140      3 (3)
+================================  ==========  ==========  =================
+
+On this netlist the stock stop did not spread the cells late (it ended at
+iteration 1,018 with 3.85 m of wire), and its timing was the best of the
+three, but its trial route overflowed on 3,461 edges. A lower density
+target at the 0.12 stop improved the placed slack to -0.563 ns but raised
+the overflow to 489. The placement of 6139f68 ended on a divergence at an
+overflow near 0.12 and kept 3 overflow, so neither the stopping point nor
+the density target alone reproduces it, and its low overflow cannot be
+taken as a property of the settings. The trials were not carried further; where the
+routing demand through channel A and the centre opening comes from is the
+next question for C11.
+
+7. Not done in this run
 =======================
 
 No detailed route, ECO, GDS, sign-off run, project check or strict
