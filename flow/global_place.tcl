@@ -120,17 +120,23 @@ puts "global_place: [llength $anchored] SRAM read registers held at their pins"
 # Unit fences
 # ----------------------------------------------------------------------------
 
-# Fences hold the mapper to the middle opening and txout to the east end of
-# channel A beside the front end. The IFFT then takes the rest of channel A
-# and the free west end of the top row, and sched and the precoder share
-# channel B. The placer keeps every other cell out of a fence, so a channel
-# fence stops a few rows short of the macros' pin edges, where the buffer
-# muxes and ties of the macros sit. The fences are removed after placement.
+# Fences hold the mapper to the middle opening, txout to the east end of
+# channel A beside the front end, and the IFFT to the free west end of the
+# top row down to channel A. sched and the precoder share channel B and the
+# middle of channel A. The placer keeps every other cell out of a fence, so
+# a channel fence stops a few rows short of the macros' pin edges, where the
+# buffer muxes and ties of the macros sit. The fences are removed after
+# placement.
 #
-# sched is not fenced: held to the west end of channel B, its descriptor
-# bits to the mapper all climbed through the west corner of the lower mouth
-# and overflowed it. A fence on the IFFT over the same ground as it takes
-# unfenced stretched its own pipeline paths by a nanosecond.
+# Left free, the IFFT's upper twiddle multiplier (about 5,000 cells) went to
+# the east end of channel B and sched to the west half of channel A, and
+# their nets through the north-west corner of the opening overflowed the
+# placement's trial route (118 on 85 edges). The placer bounds a group by
+# its region's bounding box, so the IFFT fence is one rectangle: an L-shaped
+# fence that also took channel A put IFFT cells on u_ifft_buf0, where
+# legalization failed. sched is not fenced: held to the west end of channel
+# B, its nets to the IFFT and the mapper crossed the west column's macros
+# (30,597 trial-route overflow).
 set strip [expr {round(3 * 3.78 * $dbu)}]
 
 set opening_lx [expr {[[macro_box u_prec_buf2] xMax] + $halo}]
@@ -158,9 +164,12 @@ proc fence_length {unit height} {
 
 set txout_lx [expr {max([$core xMax] - [fence_length u_txout [expr {$channel_a_uy - $channel_a_ly}]], $opening_lx)}]
 
+set top_west_ux [expr {[[macro_box u_ifft_buf0] xMin] - $halo}]
+
 set fences [list \
-  u_mapper [list $opening_lx $middle_ly    $opening_ux  $middle_uy] \
-  u_txout  [list $txout_lx   $channel_a_ly [$core xMax] $channel_a_uy]]
+  u_mapper [list $opening_lx   $middle_ly    $opening_ux  $middle_uy] \
+  u_txout  [list $txout_lx     $channel_a_ly [$core xMax] $channel_a_uy] \
+  u_ifft   [list [$core xMin]  $channel_a_ly $top_west_ux [$core yMax]]]
 
 foreach {unit boxes} $fences {
   set region [odb::dbRegion_create $block ${unit}_fence]
