@@ -165,7 +165,7 @@ The routed layout of e67a89f gave SIGNOFF FAIL. Each class of miss became a
 finding, in the order in which each rests on the one before. The table gives
 the failing case, the fix and the run that covers it; the figures of the
 closed layout are in runs/signoff_closed.rst. C11 to C13 were found in the
-flow runs after 6139f68 (runs/flow_dfdaf09.rst).
+flow runs after 6139f68 (runs/flow_dfdaf09.rst, runs/flow_830ccd6.rst).
 
 .. list-table::
    :header-rows: 1
@@ -303,15 +303,17 @@ flow runs after 6139f68 (runs/flow_dfdaf09.rst).
      - On the netlist of 1451fb6 the global placer's last 32 iterations,
        after the mapper's fence had finished, spread the cells from 3.81 to
        5.69 m of wire: -12.0 ns at global placement, and after the tree
-       -1.07 ns with 3.0 ns of clk_core insertion.
+       -1.07 ns with 3.0 ns of clk_core insertion. Stopped at an overflow
+       of 0.12, the placement of ddfe734 left 118 trial-route overflow in
+       channel A's west half and 180 at global route, because the IFFT's
+       twiddle multiplier had gone to channel B and sched to channel A.
      - high
      - The placer stops at an overflow of 0.12, after both timing-driven
-       passes and before that phase (07128ac).
-     - The global placement of 07128ac (-0.73 ns, 3.73 m) and of ddfe734
-       (-0.87 ns, 3.82 m). The stop at 0.12 leaves the placement report's
-       trial route with 118 overflow in channel A's west half, against 3 on
-       6139f68, and 120 without the SRAM diodes, so the placement and not
-       the diodes causes it; this finding is open (runs/flow_dfdaf09.rst).
+       passes and before that phase (07128ac). The IFFT is fenced to the
+       top row's free west end (830ccd6).
+     - Placement trials and the clean run of 830ccd6 (runs/flow_830ccd6.rst):
+       +0.351 ns placed with no trial-route overflow, and no overflow at
+       global route.
    * - C12
      - The tree stage's setup repair strung one-load buffers in chains, 34
        in series (4 ns) on the precoder butterfly's paths, 298 in all:

@@ -273,7 +273,7 @@ The macros stand in three rows of 336.46 um. At freeze the core is
 2,289.60 x 1,519.56 um, and the two horizontal channels share the remaining
 510.18 um in proportion to the cell area of their units, 275.94 um for
 channel B and 234.24 um for channel A. Channel A, the upper one, holds the
-IFFT and txout. Channel B, the lower one, holds the parser and the precoder.
+IFFT and txout. Channel B, the lower one, holds the precoder.
 Each macro faces its pins to the channel whose logic uses it. The rows are
 given in the following table.
 
@@ -289,9 +289,10 @@ Macros block Metal1 to Metal4, and Metal5, the only signal layer over them,
 runs horizontally. The two channels meet only through the free 500 um in the
 middle row, where the mapping pass crosses from the precoder buffers to the
 IFFT buffers. The IFFT buses stay in channel A between its three buffers and
-the DFT buses in channel B. The scheduler sits at the west end of channel B
-beside the stream pins, and txout at the east end of channel A beside the
-front-end pins. Clocks, resets, the stream, the strobe, the error flags and
+the DFT buses in channel B. The IFFT fills the free west end of the top
+row, txout the east end of channel A beside the front-end pins, and the
+scheduler, which sends descriptors to every stage, sits beside the opening
+in both channels. Clocks, resets, the stream, the strobe, the error flags and
 scan are on the west edge, and the front-end interface on the east edge.
 
 The grid uses the Metal1 rails of the rows and TopMetal1 vertical stripes,
