@@ -77,6 +77,52 @@ proc cut_nets {} {
   return $cut
 }
 
+# With the wires read back from the SPEF, repair_design reports a slew miss
+# but sizes nothing (EST-0027). On the layout of 830ccd6 a sg13g2_buf_2
+# below u_ifft_buf2 drove that macro's A_DIN[54] around its edge, 0.639 ns
+# at the pin against the pin's 0.595 ns. Each miss left by the repair takes
+# its driver, if a buffer or an inverter, to the next size.
+proc size_up_slew_drivers {} {
+  set report [stage_file slew_misses.txt]
+  report_check_types -max_slew -violators > $report
+  set stream [open $report]
+  set lines [split [read $stream] "\n"]
+  close $stream
+
+  set drivers [dict create]
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      puts "route_eco: slew miss at $name, not a cell pin"
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+
+  set sizes {1 2 4 8 16}
+  set resized 0
+  dict for {name cell} $drivers {
+    set master [get_property $cell ref_name]
+    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size]} {
+      puts "route_eco: slew miss driven by $name ($master), left to sign-off"
+      continue
+    }
+    set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+    if {$next eq ""} {
+      puts "route_eco: slew miss driven by $name, already $master"
+      continue
+    }
+    replace_cell $name ${family}_$next
+    puts "route_eco: $name resized from $master to ${family}_$next for slew"
+    incr resized
+  }
+  figure eco_slew_resized $resized
+}
+
 # ----------------------------------------------------------------------------
 # Timing on the routed layout
 # ----------------------------------------------------------------------------
@@ -138,6 +184,7 @@ if {$needed} {
   figure eco_trunk_nets_held [llength $trunk_nets]
 
   repair_design -match_cell_footprint -slew_margin 15 -cap_margin 15
+  size_up_slew_drivers
   repair_timing -setup -setup_margin $setup_margin -match_cell_footprint
   repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
   foreach net $trunk_nets {
