@@ -71,9 +71,11 @@ figure free_groups_before [dict size $free_groups]
 # ----------------------------------------------------------------------------
 
 # The MUX2 and NOR2 outputs have no net in stepping A, so its router ran
-# other nets' Metal2 over them. Stepping B holds that wiring, and a covered
-# output can't be reached: its group is left out. Nets of the group itself
-# are routed again anyway and don't count.
+# other nets' Metal2 over them, and a covered output can't be reached while
+# that wiring stays. A group covered only by signal nets can still be
+# taken: those nets are then routed again with the touched ones. Nets of
+# the group itself are routed again anyway and don't count, and a group
+# under a clock or supply wire is left out.
 set bin_size [expr {20 * $dbu}]
 set output_bins [dict create]
 set group_nets [dict create]
@@ -132,7 +134,7 @@ foreach net [$block getNets] {
             lassign $output serial pin_x_min pin_y_min pin_x_max pin_y_max
             if {$x_min < $pin_x_max && $x_max > $pin_x_min && $y_min < $pin_y_max && $y_max > $pin_y_min
                 && ![dict exists $group_nets "$serial [$net getName]"]} {
-              dict set covered $serial [$net getName]
+              dict set covered $serial [$net getName] $net
             }
           }
         }
@@ -140,30 +142,54 @@ foreach net [$block getNets] {
     }
   }
 }
-dict for {serial net} $covered {
-  puts "eco_b: spare group $serial left out, $net covers an output"
-  dict unset free_groups $serial
+set left_out 0
+dict for {serial nets} $covered {
+  dict for {name net} $nets {
+    if {[dict exists $clock_nets $name] || [$net isSpecial]} {
+      puts "eco_b: spare group $serial left out, $name covers an output"
+      dict unset free_groups $serial
+      incr left_out
+      break
+    }
+  }
 }
 figure free_groups_covered [dict size $covered]
+figure free_groups_left_out $left_out
 
 if {[dict size $free_groups] < 5} {
   error "eco_b: [dict size $free_groups] free spare groups, 5 needed"
 }
 
+# A covered group counts 50 um farther, for the nets that it reroutes. On
+# the layout of 830ccd6, with covered groups left out, the nearest group to
+# the high_im detector was 379 um away, and its path into u_writer.over
+# missed setup by 0.147 ns at sign-off.
 proc take_nearest_group {x y} {
+  set penalty [expr {50 * $::dbu}]
   set best ""
-  set best_distance 1e30
+  set best_cost 1e30
   dict for {serial entry} $::free_groups {
     lassign [lindex $entry 0] group_x group_y
     set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
-    if {$distance < $best_distance} {
+    set cost $distance
+    if {[dict exists $::covered $serial]} {
+      set cost [expr {$distance + $penalty}]
+    }
+    if {$cost < $best_cost} {
       set best $serial
+      set best_cost $cost
       set best_distance $distance
     }
   }
   set cells [lindex [dict get $::free_groups $best] 1]
   dict unset ::free_groups $best
   puts [format "eco_b: spare group %s, %.1f um away" $best [expr {$best_distance / double($::dbu)}]]
+  if {[dict exists $::covered $best]} {
+    dict for {name net} [dict get $::covered $best] {
+      puts "eco_b: $name covers an output of group $best and is routed again"
+      dict set ::touched $name $net
+    }
+  }
   return $cells
 }
 
