@@ -36,20 +36,23 @@ def connections(statement):
 
 
 def main():
-    if len(sys.argv) != 5:
-        sys.exit("usage: eco_b_splice.py START.def PATCHED.def ROUTED.def OUT.def")
+    if len(sys.argv) != 6:
+        sys.exit("usage: eco_b_splice.py START.def PATCHED.def ROUTED.def TOUCHED.txt OUT.def")
     _, start, _, _ = net_statements(sys.argv[1])
     header, patched, order, trailer = net_statements(sys.argv[2])
     _, routed, _, _ = net_statements(sys.argv[3])
+    touched = set(open(sys.argv[4]).read().split())
 
     # A net whose connections are those of stepping A keeps its stepping A
-    # statement, wires included. Every other net takes the routed statement,
-    # whose connections must be the patched ones.
+    # statement, wires included, unless the ECO routed it again because its
+    # wire covered a spare output. Every other net takes the routed
+    # statement, whose connections must be the patched ones.
     kept = 0
     new = []
     body = []
     for name in order:
-        if name in start and connections(start[name]) == connections(patched[name]):
+        unchanged = name in start and connections(start[name]) == connections(patched[name])
+        if unchanged and name not in touched:
             body.append(start[name])
             kept += 1
             continue
@@ -68,7 +71,7 @@ def main():
         if name not in new and "+ ROUTED" in routed[name]:
             sys.exit(f"eco_b_splice: {sys.argv[3]} routes net {name}, which is not part of the change")
 
-    with open(sys.argv[4], "w") as out:
+    with open(sys.argv[5], "w") as out:
         out.write("\n".join(header + body + trailer))
     print(f"eco_b_splice: {kept} nets keep their stepping A wiring, {len(new)} are new")
     for name in new:

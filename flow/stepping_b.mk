@@ -54,7 +54,7 @@ $(STEPB_BUILD)/eco_routed.def: $(STEPB_BUILD)/eco_patched.def $(STEPB_BUILD)/eco
 $(STEPB_BUILD)/eco_spliced.def: $(STEPB_BUILD)/eco_patched.def $(STEPB_BUILD)/eco_routed.def $(STEPB_DIR)/eco_b_splice.py \
                                 | $(STEPB_START_DEF)
 	$(PYTHON) $(STEPB_DIR)/eco_b_splice.py $(STEPB_START_DEF) $(STEPB_BUILD)/eco_patched.def \
-	  $(STEPB_BUILD)/eco_routed.def $@.part > $(STEPB_BUILD)/logs/eco_b_splice.log \
+	  $(STEPB_BUILD)/eco_routed.def $(STEPB_BUILD)/eco_touched.txt $@.part > $(STEPB_BUILD)/logs/eco_b_splice.log \
 	  || { cat $(STEPB_BUILD)/logs/eco_b_splice.log; exit 1; }
 	mv -f $@.part $@
 
