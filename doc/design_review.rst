@@ -164,7 +164,7 @@ outcome is in the last column. The following table lists them.
 The routed layout of e67a89f gave SIGNOFF FAIL. Each class of miss became a
 finding, in the order in which each rests on the one before. The table gives
 the failing case, the fix and the run that covers it; the figures of the
-closed layout are in runs/signoff_closed.rst. C11 to C13 were found in the
+closed layout are in runs/signoff_closed.rst. C11 to C15 were found in the
 flow runs after 6139f68 (runs/flow_dfdaf09.rst, runs/flow_830ccd6.rst).
 
 .. list-table::
@@ -323,12 +323,38 @@ flow runs after 6139f68 (runs/flow_dfdaf09.rst, runs/flow_830ccd6.rst).
        again by resizing and pin swaps only (dfdaf09): -0.642 ns on the
        same database, no hold slack lost.
      - The tree stage of dfdaf09 (-0.569 ns, 298 chain buffers removed;
-       runs/flow_dfdaf09.rst).
+       runs/flow_dfdaf09.rst). The tree stage of 830ccd6 found no chain
+       and met setup (+0.269 ns).
    * - C13
      - The routing and ECO stages timed about 2,000 tree buffers and nets
        whose names held an escaped /, which their SPEF reader dropped, on
        estimates; only the final stage renamed them.
      - medium
      - The tree stage gives them a plain / (130cce1).
-     - unescaped_names in the tree stage's figures (1,984 on dfdaf09); the
-       correlation with sign-off on a routed layout is still to be made.
+     - unescaped_names in the tree stage's figures (1,984 on dfdaf09,
+       1,940 on 830ccd6). On the layout of e3d2404 the flow's final stage
+       read +0.153 ns setup and +0.023 ns hold, and sign-off +0.1529 and
+       +0.0229 ns (runs/signoff_e3d2404.rst).
+   * - C14
+     - On the layout of 830ccd6 one SRAM input was over its slew limit at
+       sign-off (u_ifft_buf2 A_DIN[54], 0.639 ns against 0.595 ns), driven
+       by a buffer on the far side of the macro. The ECO's repair_design
+       found it and sized nothing, since it has no estimate to try a size
+       on once the wires are read from the SPEF.
+     - medium
+     - The ECO takes the driver of each slew miss that the repair leaves
+       to the next buffer or inverter size (e3d2404).
+     - Sign-off electrical of e3d2404, 19 of 19 (runs/flow_830ccd6.rst
+       section 5, runs/signoff_e3d2404.rst).
+   * - C15
+     - Stepping B of 830ccd6 missed setup by 0.147 ns into
+       u_precoder/u_writer.over. The ECO had left out every spare group
+       with another net's Metal2 over an output (233 of 339), and the
+       nearest free group to the high_im detector was 379 um away.
+     - high
+     - A group covered only by signal wires can be taken at a cost of
+       50 um, and its covering nets are routed again with the touched ones
+       (2f44f67); the splice keeps stepping A's wiring only for untouched
+       nets (2572f2a).
+     - Stepping B of e3d2404: groups 29 to 73 um from their gates, 40 nets
+       routed again, and its sign-off (runs/signoff_e3d2404.rst).

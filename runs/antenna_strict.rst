@@ -67,3 +67,16 @@ antenna check and sign-off's antenna check pass these nets, so the
 abstract that both read does not hold the gate that the GDS holds. The repair, not yet made, is a diode (sg13g2_antennanp)
 beside each such SRAM input before global routing, as the kit's notes in
 ``signoff help closing`` describe, which needs a new run from placement.
+Section 4 gives the result on the layout built with it.
+
+4. Layout of e3d2404
+====================
+
+From 8eb95f5 the flow puts an sg13g2_antennanp beside every SRAM signal
+input but the clock, and beside every gate that an SRAM output drives,
+before the clock tree. The strict deck was run on the final GDS of e3d2404
+(the layout that section 2 of runs/signoff_e3d2404.rst signs off), with the
+same command on two threads. It took 23 minutes, ran every rule to Ant.i
+without an error, and wrote a report with no marked gate, so no ratio is
+over 200 and none needs repair. The GDS of 830ccd6, which differs from it in
+one resized buffer and 12 nets, gave the same empty report in 21 minutes.

@@ -98,3 +98,55 @@ GR WNS before repair     not read     -0.811
 GR WNS after repair      not read     -0.240
 GR hold, fast (ns)       not read     +0.100
 =======================  ===========  ===========
+
+4. Detailed route and ECO
+=========================
+
+The detailed route ended with no violation after its antenna rounds (two),
+and the ECO on its extraction found setup met and five hold misses of at
+most 5 ps at SRAM inputs, which five hold buffers mended. Its detailed
+route of the 10 touched nets left no cut net, and the stage took its
+result. The figures are the flow's, on the project's extraction read back
+at each corner.
+
+=======================  ============  ============
+Figure                   Routed        After ECO
+=======================  ============  ============
+setup WNS, slow (ns)     +0.153        +0.153
+setup WNS, fast (ns)     +2.356        +2.351
+hold, slow (ns)          +0.103        +0.127
+hold, fast (ns)          -0.005        +0.023
+router violations        0             0
+clk_core skew, slow      0.268 ns      not read
+clk_core insertion max   2.224 ns      not read
+utilization              71.26%        not read
+=======================  ============  ============
+
+5. Sign-off of the layout of 830ccd6
+====================================
+
+Sign-off (``signoff run signoff/ulmod.toml --record``, from the make
+target) passed every check up to the design rules but electrical, where one
+pin was over its slew limit at the slow corner in both modes:
+
+::
+
+    FAIL  electrical   17 of 19 items passed, 162 s
+    u_ifft_buf2.g_one.u_bank0/u_sram/A_DIN[54]    0.595200    0.638893   -0.043693 (VIOLATED)
+
+The pin is driven by u_ifft_buf2.g_one.u_bank0/place22982, a sg13g2_buf_2
+that placement left in channel B below the macro, 0.35 mm from the pin on
+the macro's upper edge, so its net runs around the macro with 144 fF of
+wire. The flow's own extraction read the same 0.639 ns. The ECO's
+repair_design found the net and sized nothing, with or without footprint
+matching, because with the wires read back from the SPEF it has no
+estimate to try a new size on (EST-0027). On the same parasitics a
+sg13g2_buf_4 gives 0.341 ns at the pin.
+
+From e3d2404 the ECO takes the driver of every slew miss that
+repair_design leaves, if it is a buffer or an inverter, to its next size.
+Since only the ECO script changed, make was run again in a clone of
+e3d2404 whose build folder held this run's stages up to the detailed route
+(with their content hashes), and it rebuilt from the ECO on. The ECO of
+e3d2404 resized place22982 to sg13g2_buf_4 and routed 12 nets again with
+no router violation; its other figures equal those of section 4.
