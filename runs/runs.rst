@@ -109,3 +109,33 @@ run that decided something is in this folder.
      - not run
      - 1.196 placed
      - flow_dfdaf09.rst
+   * - place_fences
+     - ddfe734's grid database, five trials
+     - placement report
+     - -13.36 to +0.351 (flow)
+     - see record
+     - not repaired
+     - 0 to 30,597 (trial route)
+     - not run
+     - 1.181 placed (chosen trial)
+     - flow_830ccd6.rst section 2; decided the IFFT fence (830ccd6)
+   * - fence_clean
+     - 830ccd6 (make signoff from a clean checkout)
+     - GDS and whole sign-off of stepping A
+     - +0.153 (sign-off)
+     - 0 (sign-off)
+     - +0.023 fast (sign-off)
+     - 0
+     - clean; one slew miss (electrical)
+     - 1.251 routed
+     - flow_830ccd6.rst; decided the ECO's slew sizing (e3d2404)
+   * - signed_off
+     - e3d2404 (stages to detailed route from fence_clean)
+     - GDS, whole sign-off of both revisions, project checks, strict antenna deck
+     - +0.153 (sign-off)
+     - 0 (sign-off)
+     - +0.023 fast (sign-off)
+     - 0
+     - clean
+     - 1.251 routed
+     - signoff_e3d2404.rst, antenna_strict.rst

@@ -21,74 +21,61 @@ its own chapter in doc/units/. The design review is
 ## Targets and results
 
 The targets of the specification are given with the figures of the layout
-of 6139f68 (runs/signoff_closed.rst, built by `make signoff` from a clean
-checkout as described there) unless another run is named.
+of e3d2404 (runs/signoff_e3d2404.rst), built by `make signoff` as that
+record describes, unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 3.5 core cycles per output sample at most | 3.5 | sign-off bench, workload run |
-| Core clock, slow corner setup | 9.30 ns | met, WNS +0.218 ns | sign-off slack, layout of 6139f68 |
-| Hold, every mode and corner | no miss | met, worst +0.063 ns (fast) | sign-off slack |
+| Core clock, slow corner setup | 9.30 ns | met, WNS +0.153 ns | sign-off slack |
+| Hold, every mode and corner | no miss | met, worst +0.023 ns (fast) | sign-off slack |
 | Recovery and removal | no miss | met | sign-off slack |
 | Slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical |
-| Global route | no overflow before detailed routing | 0 | flow 5_1_grt |
-| Cells | about 33,000 | 73,363 synthesized, 85,487 placed (IFFT_LANES = 2) | sign-off size; runs/lanes.rst |
-| Starting utilization | 53% | 52.86% at freeze, 70.78% routed | runs/freeze.rst |
+| Global route | no overflow before detailed routing | 0 | flow 5_1_grt of 830ccd6 |
+| Cells | about 33,000 | 73,717 synthesized, 87,729 placed (IFFT_LANES = 2) | sign-off size; runs/lanes.rst |
+| Starting utilization | 53% | 52.86% at freeze, 71.27% routed | runs/freeze.rst, flow final |
 | Outline | fixed at RTL freeze | 2313.60 x 1542.24 um, 3.568 mm2 | sign-off goals |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | sign-off mutants |
 | Coverage | 90% lines and branches | 95.6% lines, 92.1% branches | sign-off coverage |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | clk_core 2.588 ns max, skew 0.611 ns with the SRAM clock pins (0.285 ns over registers); clk_sample 1.392 ns, 0.101 ns | project clock check, slow corner |
-| Spare cells | 3% of cell area, 60 um reach | 3.38%, 50.7 um, every spare flop on a shared leaf | project spare check |
-| Static IR drop | 3% per rail | 0.137% (1.64 mV) at 96.9 mW | sign-off ir |
-| Routing, DRC and LVS | clean | clean (density not checked by sign-off) | sign-off routing, drc, lvs |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | clk_core 2.338 ns max, skew 0.402 ns with the SRAM clock pins; clk_sample 1.273 ns, 0.088 ns | project clock check, slow corner |
+| Spare cells | 3% of cell area, 60 um reach | 3.35%, 51.3 um, every spare flop on a shared leaf | project spare check |
+| Static IR drop | 3% per rail | 0.129% (1.55 mV) at 94.98 mW | sign-off ir |
+| Routing, DRC and LVS | clean | clean | sign-off routing, drc, lvs |
 | RTL equivalence | every register shown equal | 7 of 7 items | sign-off rtl |
-| Clock-domain crossings | every crossing of a listed scheme | the core reset crossing fails on 6139f68; 8 of 8 on the tree database of dfdaf09 (crossings alone) | sign-off crossings |
-| Antenna, strict deck | ratio at most 220 | 267.2 at an SRAM input, 10 gates over 220 | runs/antenna_strict.rst |
+| Clock-domain crossings | every crossing of a listed scheme | 8 of 8 items | sign-off crossings |
+| Antenna, strict deck | ratio at most 220 | no gate marked | runs/antenna_strict.rst |
 | Stepping B, layers below Metal1 | unchanged | XOR empty on 10 layers | make stepping-b-xor |
 
 ## Status
 
-Neither revision is signed off. The figures above are those of the layout
-of 6139f68, the last one built to GDS and judged. Its sign-off gave SIGNOFF
-OPEN: every check passed but clock-domain crossings, where the core reset's
-synchronizer fed six unit retiming stages where the reset scheme wants one.
-The project's checks passed but the clock check, whose clk_core skew of
-0.611 ns counted the led SRAM clock pins, and the strict antenna deck found
-ten gates over 220 at SRAM inputs.
+Stepping A is signed off. `make signoff` on the layout of e3d2404 gave
+SIGNOFF PASS for ulmod, with 30 checks passed and the levels, faults,
+frozen and record checks not applicable, and the project's own checks
+passed on the same layout: four-state reset simulation, scan shift through
+all 16 chains, clock insertion and skew at both corners, spare cells and
+TopMetal2. The strict antenna deck marked no gate on its GDS. The flow's
+final timing equals sign-off's on the ten worst setup and five worst hold
+endpoints (runs/signoff_e3d2404.rst section 3). signoff/pending is empty.
 
-Each of the three has a fix on main, and none is yet judged on a routed
-layout (runs/flow_dfdaf09.rst):
-
-- Reset crossing (1451fb6, ddfe734): the unit stages are cleared and
-  released by the synchronizer output, so the port reaches only the
-  synchronizer. Sign-off's crossings check alone passes 8 of 8 on the tree
-  stage's database of dfdaf09. Bench, mutants and coverage are unchanged,
-  and CI passed on a3cd2bf and ddeb497.
-- clk_core skew (8eb95f5): the SRAM clock lead is 0.10 ns. The tree stage
-  of dfdaf09 reads 0.318 ns over registers, with the SRAM pins at most
-  0.187 ns ahead of the mean register arrival.
-- Antennas (8eb95f5): a diode beside every SRAM signal input but the clock
-  and beside every gate an SRAM output drives (2,276). On dfdaf09 the
-  placement report's trial route had 118 overflow, against 3 on 6139f68, and
-  global routing ended its first route over capacity (section 5 of that
-  record).
-
-The tree stage of dfdaf09 misses setup by 0.569 ns on the precoder
-butterfly's adder chains, after removing 298 chain buffers that setup
-repair had strung (C12 of the design review). Open items are listed in
-[signoff/pending](signoff/pending) with their figures and causes.
+The layout was made in two sittings, since the first sign-off found one
+slew miss that the ECO could not size (finding C14): a clean clone of
+830ccd6 built everything to the detailed route, and a clone of e3d2404
+took those stages by their content hashes and rebuilt from the ECO on. No
+stage input differs, so a clean `make signoff` at e3d2404 or later builds
+the same layout; no such single run has been made yet.
 
 Stepping B is built from stepping A's routed database by a metal-only ECO
-that rewires five spare groups and routes only the touched nets. On the
-layout of 6139f68 the GDS XOR below Metal1 was empty, and its sign-off gave
-SIGNOFF FAIL on the same reset crossing and on its record, which no run
-with `--record` has written yet; its other 29 checks passed, the rtl check
-among them proving the metal-changed netlist equal to the patched RTL. The
-release runs (`signoff run --release`) were not made.
+that rewires five spare groups, 29 to 73 um from the logic that they
+change, and routes only the 40 touched nets. Its sign-off with `--record`
+passed 30 checks (frozen, goals with no cell changed, and rtl proving the
+metal-changed netlist equal to the patched RTL among them) and failed only
+on a pending row for its record that had become stale, since removed. The
+GDS XOR below Metal1 is empty on 10 layers. `signoff run --release` gave
+SIGNOFF PASS for ulmod (31 checks); the release run of ulmod_b is not yet recorded
+(runs/signoff_e3d2404.rst section 6).
 
-The back end's closure is recorded in
-[runs/signoff_closed.rst](runs/signoff_closed.rst), its findings in section
-4 of the design review, and every run in [runs/runs.rst](runs/runs.rst).
+The back end's findings are in section 4 of the design review, and every
+run in [runs/runs.rst](runs/runs.rst).
 
 ## RTL freeze
 
@@ -110,13 +97,17 @@ kit in `$PDK_ROOT`.
 
 The test command, which CI (`.ci/run`) calls, is
 
-    make ci
+    make -j3 --output-sync=target ci
 
 It lints the RTL, runs the unit benches, `signoff run signoff/ulmod.toml
 --only lock,design,bench,mutants,coverage`, the flow through placement,
 `signoff run --early` on the placed database, the floorplan and scan check,
-and the project scripts' own tests. The back end is not part of CI. CI
-took 36 minutes on a loaded machine (ddeb497, 2,167 s), over its aim of 20.
+and the project scripts' own tests. The back end is not part of CI. The
+flow and the checks that need no layout run side by side. CI took 36
+minutes one target at a time (ddeb497, 2,167 s), and 34 minutes side by
+side (b2f2900 with this command, 2,066 s, from a fresh clone with an empty
+HOME), both on a machine loaded with sign-off runs, so its aim of 20
+minutes is not shown met.
 
 `make signoff` builds both revisions from the sources and judges them. For
 stepping A it runs the flow to GDS (synthesis, floorplan, placement with
@@ -131,8 +122,10 @@ patched RTL, runs `signoff run signoff/ulmod_b.toml`, and XORs the two GDS
 files on every layer below Metal1. Every step runs even when an earlier one
 fails, and the target fails if any does. Stepping B is built while
 stepping A's sign-off runs, and the project's checks run beside stepping
-B's sign-off. The whole target took about four hours on this machine at
-6139f68, with the back end on 8 threads; it now runs on 12.
+B's sign-off. On this machine, at 830ccd6 and e3d2404, synthesis to
+stepping A's GDS took 2 hours 28 minutes with the back end on 12 threads,
+stepping A's sign-off 44 minutes, stepping B's build 17 minutes and its
+sign-off 40 minutes.
 
 `make views` writes the hand-off views of both revisions into build/views:
 GDS, LEF abstract, Liberty models at the slow and fast corners (one corner a
