@@ -188,8 +188,9 @@ flow runs after 6139f68 (runs/flow_dfdaf09.rst, runs/flow_830ccd6.rst).
        with | as the divider. Repairs hold slews under 0.75 ns and loads
        under 0.2 pF, and setup is repaired with a 0.30 ns margin.
      - runs/timing_correlation.rst (extraction equal to sign-off on the ten
-       worst setup and five worst hold endpoints); the correlation table of
-       the closed layout in runs/signoff_closed.rst.
+       worst setup and five worst hold endpoints); the correlation tables
+       in runs/signoff_closed.rst and runs/signoff_e3d2404.rst (routed and
+       final figures equal to sign-off's on every row).
    * - C2
      - 62 setup endpoints missed, worst -1.364 ns from subframe_cycle to the
        descriptor registers. The paths were two thirds wire: drive-1
@@ -200,8 +201,8 @@ flow runs after 6139f68 (runs/flow_dfdaf09.rst, runs/flow_830ccd6.rst).
        load limits (C1). The west opening for the scheduler was examined
        and not built, since the mapper needs 684 um of the 696 um opening at
        its fence density (runs/setup_paths.rst).
-     - runs/setup_paths.rst; sign-off slack on the layout of 6139f68
-       (+0.218 ns).
+     - runs/setup_paths.rst; sign-off slack on the layouts of 6139f68
+       (+0.218 ns) and e3d2404 (+0.153 ns, runs/signoff_e3d2404.rst).
    * - C3
      - Recovery missed by 0.556 ns: one synchronizer per domain drove about
        7,300 clears across 2.3 mm. 20 pins over slew and 27 over
@@ -221,8 +222,9 @@ flow runs after 6139f68 (runs/flow_dfdaf09.rst, runs/flow_830ccd6.rst).
        6139f68, where sign-off crossings failed on the synchronizer's
        second stage feeding six unit stages. txout unit bench (75 runs);
        sign-off crossings alone on the tree stage's database of dfdaf09
-       (8 of 8, runs/flow_dfdaf09.rst); no routed layout of the fix has
-       been judged yet.
+       (8 of 8, runs/flow_dfdaf09.rst); sign-off crossings (8 of 8),
+       slack and electrical on the layout of e3d2404
+       (runs/signoff_e3d2404.rst).
    * - C4
      - The routed-layout ECO repaired setup to +0.165 ns on its own
        extraction, but its detailed route cut 26 of the 57 clock trunk
@@ -234,15 +236,16 @@ flow runs after 6139f68 (runs/flow_dfdaf09.rst, runs/flow_830ccd6.rst).
        cannot be read or a repair that cannot be legalized. The ECO repairs
        to sign-off's design rules.
      - The ECO stage of the layout of 6139f68: taken, no cut wire,
-       -0.646 to +0.197 ns (runs/signoff_closed.rst).
+       -0.646 to +0.197 ns (runs/signoff_closed.rst); of e3d2404: taken, no
+       cut wire, 12 nets routed again (runs/signoff_e3d2404.rst).
    * - C5
      - Scan shift missed hold by 0.374 ns from rst_sample_n into
        u_sample_seen's first stage, a synchronizer of the other clock.
      - medium
      - The shift SDC bounds both reset ports into the other domain's
        observer as the functional one does, 40 ns without a hold check.
-     - Sign-off slack in mode shift on the layout of 6139f68 (hold
-       +0.063 ns).
+     - Sign-off slack in mode shift on the layouts of 6139f68 (hold
+       +0.063 ns) and e3d2404 (hold +0.023 ns).
    * - C6
      - 83 of 331 spare flops had clock leaves of their own, one clock pin
        had 232 ps of slew at the typical corner, and one site was 62.1 um
@@ -256,8 +259,9 @@ flow runs after 6139f68 (runs/flow_dfdaf09.rst, runs/flow_830ccd6.rst).
        with the SRAM clock pins led by 0.30 ns for read paths that had
        1.17 ns of slack; the lead is 0.10 ns from 8eb95f5. The tree stage
        of dfdaf09 reads 0.318 ns over registers, with the SRAM pins at most
-       0.187 ns ahead of the mean register arrival; the clock check has not
-       yet run on a routed layout of it.
+       0.187 ns ahead of the mean register arrival. On the layout of
+       e3d2404 the clock check passes (clk_core 2.338 ns, skew 0.402 ns at
+       the slow corner) and the spare check passes (51.3 um).
    * - C7
      - 2,588 of 7,327 registers and 231 SRAM inputs were not shown equal to
        the RTL: arrays joined into one word, tables retimed, state
@@ -267,7 +271,7 @@ flow runs after 6139f68 (runs/flow_dfdaf09.rst, runs/flow_830ccd6.rst).
      - The flow's own synthesis script keeps arrays by word, state machines
        as written and register names; the constant and unread bits are not
        stored in the RTL.
-     - Sign-off rtl on the layout of 6139f68, 7 of 7 items
+     - Sign-off rtl on the layouts of 6139f68 and e3d2404, 7 of 7 items
        (runs/rtl_equivalence.rst).
    * - C8
      - Static IR drop of 5.85% (VDD) and 6.61% (VSS) at the east edge.
@@ -278,7 +282,7 @@ flow runs after 6139f68 (runs/flow_dfdaf09.rst, runs/flow_830ccd6.rst).
        Metal5 stripes; grid derived from a 36 mV budget (specification
        section 7).
      - runs/ir_drop_before.png, runs/ir_drop_after.png; sign-off ir on the
-       layout of 6139f68 (0.137%).
+       layouts of 6139f68 (0.137%) and e3d2404 (0.129%).
    * - C9
      - The kit's antenna deck passes nets at SRAM edges whose gate is
        reached through a higher metal; the stricter copy of the deck had
@@ -289,8 +293,8 @@ flow runs after 6139f68 (runs/flow_dfdaf09.rst, runs/flow_830ccd6.rst).
        8eb95f5 every SRAM signal input but the clock, and every gate that an
        SRAM output drives, gets an sg13g2_antennanp before the tree (2,276
        diodes).
-     - runs/antenna_strict.rst (6139f68). No GDS with the diodes has been
-       built yet.
+     - runs/antenna_strict.rst: ten gates over 220 on 6139f68, none marked
+       on the GDS of e3d2404, which has the diodes.
    * - C10
      - Two control mutants of the mapper survive (93, 95).
      - low
