@@ -509,7 +509,7 @@ Stepping A, project        reset, scan shift, clock, spare and TopMetal2
 checks                     checks pass
 Stepping B, --record       30 checks passed; record failed on a stale
                            pending row, since removed
-Stepping B, --release      not yet recorded
+Stepping B, --release      SIGNOFF PASS, 31 checks passed
 GDS XOR below Metal1       0 differences on 10 layers
 =========================  ==============================================
 

@@ -210,3 +210,16 @@ figures that the make signoff run had recorded.
     PASS  goals        3 of 3 items passed, 0 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS ulmod: 31 passed; not applicable: frozen, levels, faults
+
+Stepping B gave the following lines.
+
+::
+
+    PASS  frozen       11 of 11 items passed, 329 s
+    PASS  rtl          7 of 7 items passed, 1131 s
+    PASS  drc          3 of 3 items passed, 1033 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ulmod_b: 31 passed; not applicable: rebuilt, levels, faults
+
+Both revisions are therefore signed off, with nothing open.

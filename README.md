@@ -48,7 +48,7 @@ record describes, unless another run is named.
 
 ## Status
 
-Stepping A is signed off. `make signoff` on the layout of e3d2404 gave
+Both revisions are signed off. `make signoff` on the layout of e3d2404 gave
 SIGNOFF PASS for ulmod, with 30 checks passed and the levels, faults,
 frozen and record checks not applicable, and the project's own checks
 passed on the same layout: four-state reset simulation, scan shift through
@@ -60,9 +60,12 @@ endpoints (runs/signoff_e3d2404.rst section 3). signoff/pending is empty.
 The layout was made in two sittings, since the first sign-off found one
 slew miss that the ECO could not size (finding C14): a clean clone of
 830ccd6 built everything to the detailed route, and a clone of e3d2404
-took those stages by their content hashes and rebuilt from the ECO on. No
-stage input differs, so a clean `make signoff` at e3d2404 or later builds
-the same layout; no such single run has been made yet.
+took those stages by their content hashes and rebuilt from the ECO on.
+Stepping B was then built, signed off and compared by its own make targets
+and sign-off command at 2572f2a, after two fixes to its ECO (C15). No stage
+input differs, and the flow repeats at its pinned thread counts, so one
+clean `make signoff` at the current commit is expected to build the same
+layouts, but no such single run has been made yet.
 
 Stepping B is built from stepping A's routed database by a metal-only ECO
 that rewires five spare groups, 29 to 73 um from the logic that they
@@ -71,7 +74,7 @@ passed 30 checks (frozen, goals with no cell changed, and rtl proving the
 metal-changed netlist equal to the patched RTL among them) and failed only
 on a pending row for its record that had become stale, since removed. The
 GDS XOR below Metal1 is empty on 10 layers. `signoff run --release` gave
-SIGNOFF PASS for ulmod (31 checks); the release run of ulmod_b is not yet recorded
+SIGNOFF PASS for both, with 31 checks passed each
 (runs/signoff_e3d2404.rst section 6).
 
 The back end's findings are in section 4 of the design review, and every
