@@ -75,9 +75,9 @@ function:
 -include flow/stepping_b.mk
 -include flow/views.mk
 
-PLACED_ODB   ?= $(BUILD)/ulmod/placed.odb
+PLACED_ODB   ?= $(FLOW_BUILD)/placed.odb
 
-early: place
+early: $(PLACED_ODB)
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
 check-floorplan: check_floorplan
@@ -86,7 +86,10 @@ check-floorplan: check_floorplan
 feed-points: $(FLOW_BUILD)/2_4_grid.odb
 	FEED_DB=$< FEED_OUT=signoff/ulmod.power.toml openroad -no_init -no_splash -exit scripts/feed_points.tcl
 
-ci: lint units function place flow-gates early check-floorplan flow-gates-test check-tests
+# CI stops at the placed database. The placement report, whose trial global
+# route takes longer than placement itself, is left to make place and
+# make signoff.
+ci: lint units function $(FLOW_BUILD)/placed.odb flow-gates early check-floorplan flow-gates-test check-tests
 
 # Both revisions from the sources: stepping A to GDS, the sign-off command
 # and the project's own checks on it, then stepping B's metal change on
