@@ -105,12 +105,12 @@ The test command, which CI (`.ci/run`) calls, is
 It lints the RTL, runs the unit benches, `signoff run signoff/ulmod.toml
 --only lock,design,bench,mutants,coverage`, the flow through placement,
 `signoff run --early` on the placed database, the floorplan and scan check,
-and the project scripts' own tests. The back end is not part of CI. The
-flow and the checks that need no layout run side by side. CI took 36
-minutes one target at a time (ddeb497, 2,167 s), and 34 minutes side by
-side (b2f2900 with this command, 2,066 s, from a fresh clone with an empty
-HOME), both on a machine loaded with sign-off runs, so its aim of 20
-minutes is not shown met.
+and the project scripts' own tests. The back end is not part of CI, and
+neither is the placement report with its trial global route (`make place`
+writes it). The flow and the checks that need no layout run side by side.
+At 78892e4, CI took 17 minutes (1,011 s) from a fresh clone with an empty
+HOME, on this machine while a sign-off flow ran its placement beside it,
+against its aim of 20 minutes.
 
 `make signoff` builds both revisions from the sources and judges them. For
 stepping A it runs the flow to GDS (synthesis, floorplan, placement with
