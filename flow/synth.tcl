@@ -5,7 +5,13 @@
 
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 
-read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+# Source locations are cut to the path inside the repository before the
+# design is read. With the checkout's own path in them, the mapped netlist
+# changed with the folder that the repository was cloned into (73,717 cells
+# in one, 73,743 in another).
+set canonical $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+exec sed -E {s#"[^"]*/(rtl/[^"]*)"#"\1"#g} $canonical > $canonical.local
+read_checkpoint $canonical.local
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # ----------------------------------------------------------------------------
