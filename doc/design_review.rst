@@ -165,7 +165,8 @@ The routed layout of e67a89f gave SIGNOFF FAIL. Each class of miss became a
 finding, in the order in which each rests on the one before. The table gives
 the failing case, the fix and the run that covers it; the figures of the
 closed layout are in runs/signoff_closed.rst. C11 to C15 were found in the
-flow runs after 6139f68 (runs/flow_dfdaf09.rst, runs/flow_830ccd6.rst).
+flow runs after 6139f68 (runs/flow_dfdaf09.rst, runs/flow_830ccd6.rst),
+and C16 after the clean run of c9f3a36.
 
 .. list-table::
    :header-rows: 1
@@ -362,3 +363,16 @@ flow runs after 6139f68 (runs/flow_dfdaf09.rst, runs/flow_830ccd6.rst).
        nets (2572f2a).
      - Stepping B of e3d2404: groups 29 to 73 um from their gates, 40 nets
        routed again, and its sign-off (runs/signoff_e3d2404.rst).
+   * - C16
+     - The same sources synthesized to 73,717 cells in some checkout
+       folders and 73,743 in others, so a clean make signoff rebuilt the
+       signed-off layout only from a folder of the first kind. The source
+       locations in the design carried the checkout's path.
+     - high
+     - Synthesis cuts the locations to the path inside the repository
+       before it reads the design (9319226).
+     - Synthesis in two folders of different kinds (byte-identical
+       netlists), and CI at 9319226 in a folder of the second kind (a
+       placed database byte for byte equal to the signed-off run's). Clock
+       tree to GDS from such a folder not run (runs/signoff_c9f3a36.rst
+       section 6).

@@ -496,9 +496,10 @@ clock tree and port budgets of this document apply to both.
 9. Sign-off status
 ==================
 
-Both steppings are signed off on the layout of e3d2404
-(runs/signoff_e3d2404.rst). The sign-off results are given in the
-following table.
+Both steppings are signed off on the layout that one ``make signoff`` from
+a clean checkout of c9f3a36 built (runs/signoff_c9f3a36.rst), identical to
+the layout of e3d2404 (runs/signoff_e3d2404.rst). The sign-off results of
+that run are given in the following table.
 
 =========================  ==============================================
 Run                        Result
@@ -507,18 +508,18 @@ Stepping A, make signoff   SIGNOFF PASS, 30 checks passed
 Stepping A, --release      SIGNOFF PASS, 31 checks passed
 Stepping A, project        reset, scan shift, clock, spare and TopMetal2
 checks                     checks pass
-Stepping B, --record       30 checks passed; record failed on a stale
-                           pending row, since removed
+Stepping B, make signoff   SIGNOFF PASS, 30 checks passed
 Stepping B, --release      SIGNOFF PASS, 31 checks passed
 GDS XOR below Metal1       0 differences on 10 layers
 =========================  ==============================================
 
 Setup, hold, recovery and removal are met in both modes at every corner,
 with a worst setup slack of +0.153 ns at the slow corner and a worst hold
-slack of +0.023 ns at the fast corner. The layout of e3d2404 was built in
-two sittings from the same sources (runs/signoff_e3d2404.rst section 1),
-and no single clean run of ``make signoff`` at e3d2404 or later has been
-made.
+slack of +0.023 ns at the fast corner. The signed-off netlist was
+synthesized in a folder whose path gives 73,717 cells. Since 9319226 the
+netlist no longer depends on the folder, and the placed database from
+another folder equals the signed-off one byte for byte, but the later
+stages have not been rebuilt from another folder.
 
 Slew, capacitance, fanout, routing, antennas, LVS and DRC (the kit's main
 and extra rules) are clean, but sign-off does not check metal density, and

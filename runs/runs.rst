@@ -139,3 +139,13 @@ run that decided something is in this folder.
      - clean
      - 1.251 routed
      - signoff_e3d2404.rst, antenna_strict.rst
+   * - clean_release
+     - c9f3a36 (make signoff from a clean checkout)
+     - GDS and whole sign-off of both revisions, project checks, GDS XOR, --release of both
+     - +0.153 (sign-off)
+     - 0 (sign-off)
+     - +0.023 fast (sign-off)
+     - 0
+     - clean
+     - 1.251 routed
+     - signoff_c9f3a36.rst; both GDS identical to signed_off; found the checkout-folder dependence of synthesis (9319226)

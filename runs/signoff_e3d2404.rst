@@ -187,7 +187,8 @@ power is 94.89 mW. The GDS XOR below Metal1 passed:
 The ECO's own detailed route of the touched nets ended with one Metal2
 spacing violation in the router's count, between spare_92_low and
 u_precoder/_14780_ at (730.8, 508.6). Sign-off's routing and drc checks
-passed on the GDS; the router's marker was not examined further.
+passed on the GDS. The marker was examined after the clean run of c9f3a36
+(runs/signoff_c9f3a36.rst section 5).
 
 6. Release runs
 ===============

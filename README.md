@@ -21,8 +21,10 @@ its own chapter in doc/units/. The design review is
 ## Targets and results
 
 The targets of the specification are given with the figures of the layout
-of e3d2404 (runs/signoff_e3d2404.rst), built by `make signoff` as that
-record describes, unless another run is named.
+that one `make signoff` from a clean checkout of c9f3a36 built
+(runs/signoff_c9f3a36.rst). It is identical, shape for shape, to the layout
+of e3d2404 (runs/signoff_e3d2404.rst), whose record holds the correlation
+tables, unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -48,34 +50,35 @@ record describes, unless another run is named.
 
 ## Status
 
-Both revisions are signed off. `make signoff` on the layout of e3d2404 gave
-SIGNOFF PASS for ulmod, with 30 checks passed and the levels, faults,
-frozen and record checks not applicable, and the project's own checks
-passed on the same layout: four-state reset simulation, scan shift through
-all 16 chains, clock insertion and skew at both corners, spare cells and
-TopMetal2. The strict antenna deck marked no gate on its GDS. The flow's
-final timing equals sign-off's on the ten worst setup and five worst hold
-endpoints (runs/signoff_e3d2404.rst section 3). signoff/pending is empty.
+Both revisions are signed off. One `make signoff` from a clean checkout of
+c9f3a36 (a fresh clone with build/ linked to a new, empty cache folder)
+rebuilt both revisions from the sources in 4 hours 38 minutes. It gave
+SIGNOFF PASS for ulmod (30 checks passed; levels, faults, frozen and record
+not applicable) and for ulmod_b (30 checks passed, frozen, goals with no
+cell changed, and rtl among them), the project's own checks passed on
+stepping A's layout (four-state reset simulation, scan shift through all 16
+chains, clock insertion and skew at both corners, spare cells and
+TopMetal2), and the GDS XOR below Metal1 was empty on 10 layers. `signoff
+run --release` then gave SIGNOFF PASS for both on the same build, with 31
+checks passed each. Both GDS files are identical to those of e3d2404, on
+which the strict antenna deck marked no gate. The flow's final timing
+equals sign-off's on the ten worst setup and five worst hold endpoints
+(runs/signoff_e3d2404.rst section 3). signoff/pending is empty.
 
-The layout was made in two sittings, since the first sign-off found one
-slew miss that the ECO could not size (finding C14): a clean clone of
-830ccd6 built everything to the detailed route, and a clone of e3d2404
-took those stages by their content hashes and rebuilt from the ECO on.
-Stepping B was then built, signed off and compared by its own make targets
-and sign-off command at 2572f2a, after two fixes to its ECO (C15). No stage
-input differs, and the flow repeats at its pinned thread counts, so one
-clean `make signoff` at the current commit is expected to build the same
-layouts, but no such single run has been made yet.
+Synthesis at c9f3a36 gave a netlist that depended on the folder that the
+repository was cloned into: 73,717 cells in four folders (the signed-off
+netlist) and 73,743 in two others. Yosys read the source locations with the
+checkout's path in them, and the precoder's fine mapping differed. Since
+9319226, synthesis cuts those locations to the path inside the
+repository, and gives the same netlist byte for byte from both kinds of
+folder, equal to the signed-off one except for those strings. CI at 9319226,
+run in a folder of the second kind, wrote a placed database byte for byte
+equal to that of the signed-off run. The stages from the clock tree on have not been run again
+since that change (runs/signoff_c9f3a36.rst section 6).
 
 Stepping B is built from stepping A's routed database by a metal-only ECO
 that rewires five spare groups, 29 to 73 um from the logic that they
-change, and routes only the 40 touched nets. Its sign-off with `--record`
-passed 30 checks (frozen, goals with no cell changed, and rtl proving the
-metal-changed netlist equal to the patched RTL among them) and failed only
-on a pending row for its record that had become stale, since removed. The
-GDS XOR below Metal1 is empty on 10 layers. `signoff run --release` gave
-SIGNOFF PASS for both, with 31 checks passed each
-(runs/signoff_e3d2404.rst section 6).
+change, and routes only the 40 touched nets.
 
 The back end's findings are in section 4 of the design review, and every
 run in [runs/runs.rst](runs/runs.rst).
@@ -108,9 +111,10 @@ It lints the RTL, runs the unit benches, `signoff run signoff/ulmod.toml
 and the project scripts' own tests. The back end is not part of CI, and
 neither is the placement report with its trial global route (`make place`
 writes it). The flow and the checks that need no layout run side by side.
-At 78892e4, CI took 17 minutes (1,011 s) from a fresh clone with an empty
-HOME, on this machine while a sign-off flow ran its placement beside it,
-against its aim of 20 minutes.
+From a fresh clone with an empty HOME on this machine, CI took 17 minutes
+at 78892e4 (1,011 s, beside a sign-off flow's placement) and 22 minutes at
+9319226 (1,331 s, beside a sign-off run of 8 jobs), against its aim of 20
+minutes.
 
 `make signoff` builds both revisions from the sources and judges them. For
 stepping A it runs the flow to GDS (synthesis, floorplan, placement with
@@ -125,10 +129,10 @@ patched RTL, runs `signoff run signoff/ulmod_b.toml`, and XORs the two GDS
 files on every layer below Metal1. Every step runs even when an earlier one
 fails, and the target fails if any does. Stepping B is built while
 stepping A's sign-off runs, and the project's checks run beside stepping
-B's sign-off. On this machine, at 830ccd6 and e3d2404, synthesis to
-stepping A's GDS took 2 hours 28 minutes with the back end on 12 threads,
-stepping A's sign-off 44 minutes, stepping B's build 17 minutes and its
-sign-off 40 minutes.
+B's sign-off. On this machine, in the clean run of c9f3a36, synthesis to
+stepping A's GDS took 3 hours 1 minute with the back end on 12 threads,
+stepping A's sign-off 48 minutes, stepping B's build 20 minutes (beside
+it) and its sign-off 49 minutes, 4 hours 38 minutes in all.
 
 `make views` writes the hand-off views of both revisions into build/views:
 GDS, LEF abstract, Liberty models at the slow and fast corners (one corner a
