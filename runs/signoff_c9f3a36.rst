@@ -214,6 +214,11 @@ of the second kind (/work/ci_head), wrote a placed database byte for byte
 equal to this run's. The stages from the clock tree on were not run again
 from another folder.
 
+``make views`` then wrote every view of both revisions into the same
+build (GDS, LEF, netlists, SPEF and Liberty models at both corners, and
+the SDC of each mode), with no error. The fast-corner model of stepping A
+equals the one written from the layout of e3d2404, apart from its date.
+
 7. Not run
 ==========
 
