@@ -22,6 +22,18 @@ foreach name [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 
+# Nets that an earlier round freed from the held wiring still carry their
+# stepping A wires in the patched DEF; they are routed anew
+set freed_nets [dict create]
+dict for {name _} $touched {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    dict set freed_nets $name 1
+  }
+}
+puts "eco_b_route: [dict size $freed_nets] nets freed from held wiring in an earlier round"
+
 # ----------------------------------------------------------------------------
 # Held wiring
 # ----------------------------------------------------------------------------
@@ -84,6 +96,7 @@ while {[gets $channel line] >= 0} {
   if {![regexp $patch_pattern $line -> layer x y x1 y1 x2 y2]} {
     error "eco_b_route: unread patch of $net_name: $line"
   }
+  if {[dict exists $touched $net_name] && [dict exists $freed_nets $net_name]} continue
   if {![dict exists $special_wires $net_name]} {
     error "eco_b_route: patch of net $net_name, which is not held"
   }
@@ -107,8 +120,42 @@ global_route -allow_congestion -congestion_report_file [stage_file congestion.rp
 
 set violations [stage_file drc.rpt]
 detailed_route -output_drc $violations -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-figure router_violations [violation_count $violations]
+set violation_count [violation_count $violations]
+figure router_violations $violation_count
 figure antenna_nets [check_antennas]
+
+# A violation against held wiring stays, since the router cannot move that
+# wiring (on the layout of 9ccf338 a touched net shorted to a held signal
+# net and to VDD on Metal2). The held signal nets of every marker join the
+# touched nets, and the make rule routes again from the patched DEF; the
+# database is written only once no violation is left.
+if {$violation_count} {
+  set freed {}
+  set channel [open $violations]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [split [string trim $sources]] {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      set name [string map {\\ {}} $name]
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [dict exists $touched $name] || [lsearch -exact $freed $name] >= 0} continue
+      if {[$net getSigType] ne "SIGNAL"} continue
+      lappend freed $name
+    }
+  }
+  close $channel
+  if {![llength $freed]} {
+    error "eco_b_route: $violation_count violations and no held signal net in them"
+  }
+  set channel [open $::env(ECO_TOUCHED) a]
+  foreach name $freed {
+    puts $channel $name
+  }
+  close $channel
+  write_figures
+  puts "eco_b_route: $violation_count violations, [llength $freed] held nets to route as well: $freed"
+  exit 0
+}
 
 set routed 0
 dict for {name _} $touched {

@@ -42,19 +42,30 @@ $(STEPB_BUILD)/eco_patched.odb: $(STEPB_DIR)/eco_b.tcl $(STEPB_DIR)/common.tcl $
 
 $(STEPB_BUILD)/eco_patched.def $(STEPB_BUILD)/eco_touched.txt: $(STEPB_BUILD)/eco_patched.odb
 
-# Touched nets routed with every other net held as special wiring
+# Touched nets routed with every other net held as special wiring. Held
+# nets in a violation are routed too, in up to three rounds, and
+# eco_routed.txt lists every net that the route gave new wiring.
+STEPB_ROUTE_ROUNDS ?= 3
 $(STEPB_BUILD)/eco_routed.def: $(STEPB_BUILD)/eco_patched.def $(STEPB_BUILD)/eco_touched.txt $(STEPB_DIR)/eco_b_route.tcl
-	cd $(ULMOD_ROOT) && FLOW_BUILD=$(STEPB_BUILD) STAGE_NAME=eco_b_route STAGE_INPUT=$< \
-	  ECO_LEFS="$(STREAM_LEFS)" ECO_TOUCHED=$(STEPB_BUILD)/eco_touched.txt STAGE_OUTPUT=$@.part \
+	rm -f $@.part
+	cp $(STEPB_BUILD)/eco_touched.txt $(STEPB_BUILD)/eco_routed.txt.part
+	cd $(ULMOD_ROOT) && for round in $$(seq $(STEPB_ROUTE_ROUNDS)); do \
+	  FLOW_BUILD=$(STEPB_BUILD) STAGE_NAME=eco_b_route STAGE_INPUT=$< \
+	  ECO_LEFS="$(STREAM_LEFS)" ECO_TOUCHED=$(STEPB_BUILD)/eco_routed.txt.part STAGE_OUTPUT=$@.part \
 	  $(STEPB_RUN) $(STEPB_DIR)/eco_b_route.tcl > $(STEPB_BUILD)/logs/eco_b_route.log 2>&1 \
-	  || { tail -n 30 $(STEPB_BUILD)/logs/eco_b_route.log; exit 1; }
+	  || { tail -n 30 $(STEPB_BUILD)/logs/eco_b_route.log; exit 1; }; \
+	  cp $(STEPB_BUILD)/logs/eco_b_route.log $(STEPB_BUILD)/logs/eco_b_route_$$round.log; \
+	  if [ -f $@.part ]; then break; fi; \
+	done; \
+	[ -f $@.part ] || { echo "eco_b_route: violations left after $(STEPB_ROUTE_ROUNDS) rounds"; exit 1; }
+	mv -f $(STEPB_BUILD)/eco_routed.txt.part $(STEPB_BUILD)/eco_routed.txt
 	mv -f $@.part $@
 
 # Stepping A wiring for the rest, the new wiring for the touched nets
 $(STEPB_BUILD)/eco_spliced.def: $(STEPB_BUILD)/eco_patched.def $(STEPB_BUILD)/eco_routed.def $(STEPB_DIR)/eco_b_splice.py \
                                 | $(STEPB_START_DEF)
 	$(PYTHON) $(STEPB_DIR)/eco_b_splice.py $(STEPB_START_DEF) $(STEPB_BUILD)/eco_patched.def \
-	  $(STEPB_BUILD)/eco_routed.def $(STEPB_BUILD)/eco_touched.txt $@.part > $(STEPB_BUILD)/logs/eco_b_splice.log \
+	  $(STEPB_BUILD)/eco_routed.def $(STEPB_BUILD)/eco_routed.txt $@.part > $(STEPB_BUILD)/logs/eco_b_splice.log \
 	  || { cat $(STEPB_BUILD)/logs/eco_b_splice.log; exit 1; }
 	mv -f $@.part $@
 
