@@ -24,7 +24,7 @@ SLOW_LIB_FILES  ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p0
 FAST_LIB_FILES  ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                    $(foreach m,1024x64 1024x32 512x64,$(call CHECKS_SRAM_LIBS,$(m),fast_1p32V_m55C))
 
-.PHONY: checks check-xprop check-scan check-clock-tree check-spare check-topmetal2 check-tests power-estimate
+.PHONY: checks check-xprop check-scan check-clock-tree check-spare check-topmetal2 check-tests power-estimate power-tree-estimate
 
 checks: check-xprop check-scan check-clock-tree check-spare check-topmetal2
 
@@ -52,6 +52,20 @@ POWER_ODB ?= $(or $(FLOW_BUILD),$(CHECKS_ROOT)/build/ulmod)/4_cts.odb
 
 power-estimate:
 	cd $(CHECKS_ROOT) && POWER_BUILD=$(CHECKS_BUILD)/power scripts/power_estimate $(abspath $(POWER_ODB))
+
+# The same by the activity of an earlier sign-off run, for a netlist with
+# register clock gates, which power_estimate cannot simulate
+POWER_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/ulmod
+
+power-tree-estimate:
+	@mkdir -p $(CHECKS_BUILD)/power_tree
+	cd $(CHECKS_ROOT) && POWER_ODB=$(abspath $(POWER_ODB)) \
+	  POWER_ACTIVITY=$(abspath $(POWER_SIGNOFF))/activity/activity.tcl \
+	  POWER_PORTS=$(abspath $(POWER_SIGNOFF))/power/ports.sdc \
+	  POWER_OUT=$(CHECKS_BUILD)/power_tree/instances.tsv \
+	  $(CHECKS_OPENROAD) scripts/power_tree_estimate.tcl > $(CHECKS_BUILD)/power_tree/power.log 2>&1; \
+	  status=$$?; grep power_tree_estimate: $(CHECKS_BUILD)/power_tree/power.log; \
+	  [ $$status -eq 0 ] && grep -q "power_tree_estimate: total" $(CHECKS_BUILD)/power_tree/power.log
 
 # Each check on small good and bad inputs, quick enough for CI
 check-tests:
