@@ -36,6 +36,27 @@ proc read_flow_constraints {} {
   set_max_transition 0.75 [current_design]
   set_max_capacitance 0.20 [current_design]
 
+  # Stepping B widens the precoder's four range detectors by one bit: the
+  # write data bits 13, 29, 45 and 61 and their upper neighbours gain spare
+  # MUX2, NOR2 and inverter loads and a path into the overflow flag. On the
+  # layout of 9ccf338 that path missed setup by 0.645 ns in stepping B, and
+  # the added load put bit 13's path into its SRAM 0.36 ns short, where
+  # stepping A had 0.52 ns. The repairs of stepping A keep that much more
+  # slack on every path through those bits. Flow only: sign-off and the
+  # final reports time each revision as it is.
+  if {![info exists ::final_report]} {
+    set bits {}
+    foreach bit {13 14 29 30 45 46 61 62} {
+      set net [get_nets -quiet [format {pre_wr_data[%d]} $bit]]
+      if {[llength $net] != 1} {
+        error "read_flow_constraints: no net pre_wr_data\[$bit\]"
+      }
+      lappend bits $net
+    }
+    set period [get_property [get_clocks clk_core] period]
+    set_max_delay [expr {$period - $::env(STEPB_SETUP_MARGIN)}] -through $bits -to [all_registers -data_pins]
+  }
+
   set_corner_rc
 }
 

@@ -58,6 +58,10 @@ export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p
 
 export SDC_FILE        = $(ULMOD_ROOT)/constraints/ulmod_func.sdc
 export SDC_SHIFT_FILE  = $(ULMOD_ROOT)/constraints/ulmod_shift.sdc
+
+# Setup slack that the flow's repairs of stepping A keep on the paths that
+# stepping B's change extends (common.tcl)
+export STEPB_SETUP_MARGIN = 1.3
 export ABC_CLOCK_PERIOD_IN_PS = 9300
 
 # ----------------------------------------------------------------------------

@@ -3,6 +3,8 @@
 # Stepping B database, views and checks from the spliced DEF
 # ============================================================================
 
+# Timing as sign-off reads it, without the repairs' stepping B margin
+set ::final_report 1
 source [file join $::env(FLOW_DIR) common.tcl]
 
 # The DEF is read before the stage helpers, whose kit settings need a

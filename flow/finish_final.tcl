@@ -3,6 +3,8 @@
 # Final database, DEF, netlist, timing and pictures
 # ============================================================================
 
+# Timing as sign-off reads it, without the repairs' stepping B margin
+set ::final_report 1
 source [file join $::env(FLOW_DIR) common.tcl]
 source [file join $::env(FLOW_DIR) route_report.tcl]
 
