@@ -34,8 +34,14 @@ BACKEND_RUN   := openroad -no_init -no_splash -threads $(BACKEND_CORES) -exit
 export CTS_CLUSTER_SIZE     = 6
 export CTS_CLUSTER_DIAMETER = 80
 export CTS_BUF_DISTANCE     = 200
+# Trunks and forks take the strong buffer, the tree builder's trees the
+# next size down. With sg13g2_buf_16 in the trees, 209 of them took 5.1 mW
+# of the tree stage's workload estimate on the placement of 9ccf338; with
+# sg13g2_buf_8 the whole estimate fell from 69.25 to 66.01 mW
+# (make power-tree-estimate).
 export CTS_ROOT_BUFFER      = sg13g2_buf_16
-export CTS_TREE_BUFFERS     = sg13g2_buf_8 sg13g2_buf_16
+export CTS_TREE_BUFFERS     = sg13g2_buf_8
+export CTS_TREE_ROOT_BUFFER = sg13g2_buf_8
 export CTS_LEAF_BUFFER      = sg13g2_buf_4
 export CTS_REGION_BUFFER    = sg13g2_buf_4
 
@@ -43,8 +49,29 @@ export CTS_REGION_BUFFER    = sg13g2_buf_4
 # and their half-perimeter. sign-off holds clock pins to 150 ps at the
 # typical corner; a copy driving 8 registers within 50 um gave 158 ps on
 # the layout of 9ccf338.
-export CLOCK_GATE_REGISTERS = 6
-export CLOCK_GATE_SPAN      = 40
+export CLOCK_GATE_REGISTERS = 8
+export CLOCK_GATE_SPAN      = 50
+
+# Slow-corner estimate of the slew at a register clock pin, over which a
+# gate copy is split in two and a leaf buffer sized up. On the layout of
+# 9ccf338, pins that this estimate put at 0.17 to 0.18 ns read at most
+# 132 ps at sign-off's typical corner, and those over 150 ps read 0.22 ns
+# or more here.
+export CLOCK_PIN_SLEW       = 0.18
+
+# Window of register arrival (slow corner, placement parasitics) held after
+# the tree: the latest at most, and the spread below it, against the
+# specification's 2.7 ns and 0.6 ns. The estimate read 2.725 ns where
+# sign-off's clock check read 2.703 on the layout of 9ccf338, and 0.514 ns
+# of skew where it read 0.548.
+export CLOCK_LATE_NS        = 2.65
+export CLOCK_WINDOW_NS      = 0.45
+
+# Small buffer for delay only, at a fork or at a leaf's input, and its
+# delay at the slow corner driving another's input (0.12 to 0.13 ns on the
+# tree of 9ccf338's placement)
+export CLOCK_PAD_BUFFER     = sg13g2_buf_2
+export CLOCK_PAD_STAGE      = 0.12
 
 # A spare flop joins a leaf with room within this reach, and otherwise
 # shares a leaf of its own with its neighbours

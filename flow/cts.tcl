@@ -325,10 +325,25 @@ proc mean_latency {iterm clock} {
   return [expr {$total / $count}]
 }
 
+# Delay a branch by one buffer at the fork. The buffer next to the branch
+# drives its wire and is a trunk buffer; further ones drive only the next
+# buffer's input and are small, since each trunk buffer takes about 24 uW
+# of the workload power (layout of 9ccf338).
+proc pad_branch {branch point} {
+  set head $branch
+  while {1} {
+    set driver [[$head getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_pad_* [[$driver getInst] getName]]} break
+    set head [[$driver getInst] findITerm A]
+  }
+  set master [expr {$head eq $branch ? $::trunk_buffer : $::env(CLOCK_PAD_BUFFER)}]
+  return [buffer_before $head $point $master pad]
+}
+
 # Delay the early branches of a fork with buffers at the fork, until the
 # registers below each branch reach their mean arrival within one step
 proc balance_fork {branches clock} {
-  set stage 100e-12
+  set stage [expr {$::env(CLOCK_PAD_STAGE) * 1e-9}]
   for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set means {}
@@ -338,11 +353,13 @@ proc balance_fork {branches clock} {
     set latest [tcl::mathfunc::max {*}$means]
     set added 0
     foreach branch $branches mean $means {
-      set count [expr {int(round(($latest - $mean) / $stage))}]
+      # Rounded down unless three quarters of a stage short: a branch
+      # padded past the latest would set a later target for every other
+      # branch in the next round
+      set count [expr {int(floor(($latest - $mean) / $stage + 0.25))}]
       set point [box_centre [[[[$branch getNet] getFirstOutput] getInst] getBBox]]
-      set first $branch
       for {set pad 0} {$pad < $count} {incr pad} {
-        set first [buffer_before $first $point]
+        pad_branch $branch $point
         incr added
       }
     }
@@ -525,7 +542,7 @@ foreach root $roots {
 # The kit's fanout limit of 8 holds on clock nets too
 clock_tree_synthesis \
   -clk_nets $root_nets \
-  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -root_buf $::env(CTS_TREE_ROOT_BUFFER) \
   -buf_list $::env(CTS_TREE_BUFFERS) \
   -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
   -sink_clustering_enable \
@@ -539,36 +556,30 @@ report_cts -out_file [stage_file tree.txt]
 # The tree builder has left a gate's clock pin open (3 of 1,838 on the
 # layout of 9ccf338). Such a gate joins the nearest leaf of the gate
 # branch with room.
-set gate_leaves {}
-foreach net [clock_tree_nets clk_core 0] {
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match *clknet_gates* [$net getName]] && [load_count $net] < 8} {
-    lappend gate_leaves $net
+proc nearest_gate_leaf {x y} {
+  set best ""
+  set best_distance 1e18
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_gate $inst] || [lsearch -exact $::unit_gates $inst] >= 0} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [load_count $net] >= 8 || [$net getFirstOutput] eq "NULL"} continue
+    lassign [box_centre [$inst getBBox]] load_x load_y
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
   }
+  if {$best eq ""} {
+    error "cts: no gate leaf with room near $x $y"
+  }
+  return $best
 }
 set rejoined 0
 foreach gate [$block getInsts] {
   if {[$gate getMaster] ne $gate_master || [lsearch -exact $unit_gates $gate] >= 0} continue
   if {[[$gate findITerm CLK] getNet] ne "NULL"} continue
-  lassign [box_centre [$gate getBBox]] x y
-  set best ""
-  set best_distance 1e18
-  foreach net $gate_leaves {
-    if {[load_count $net] >= 8} continue
-    foreach load [net_loads $net] {
-      if {![is_gate [$load getInst]]} continue
-      lassign [box_centre [[$load getInst] getBBox]] load_x load_y
-      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no gate leaf with room for [$gate getName]"
-  }
-  [$gate findITerm CLK] connect $best
+  [$gate findITerm CLK] connect [nearest_gate_leaf {*}[box_centre [$gate getBBox]]]
   incr rejoined
 }
 puts "Register clock gates: $rejoined rejoined after the tree builder"
@@ -988,12 +999,12 @@ proc tap_candidates {nets clock} {
 
 # The candidate with room whose arrival is nearest the target, within a
 # reach that widens until one comes within 60 ps
-proc gate_tap_choice {iterm target candidates} {
+proc gate_tap_choice {iterm target candidates {reaches {150 300 600 1200}}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [box_centre [[$iterm getInst] getBBox]] x y
   set best ""
   set best_error 1.0
-  foreach reach {150 300 600 1200} {
+  foreach reach $reaches {
     foreach candidate $candidates {
       lassign $candidate net arrival points
       if {[load_count $net] >= 8} continue
@@ -1040,7 +1051,7 @@ foreach tap $gate_taps {
   set clock [lindex [dict get $domains $parent] 0]
   set target [expr {[dict get $means $clock] - $::env(SPARE_LEAF_DELAY) * 1e-9}]
   set input [clock_input $gate]
-  set net [gate_tap_choice $input $target [dict get $candidates $parent]]
+  set net [gate_tap_choice $input $target [dict get $candidates $parent] {100 200 400}]
   $input connect $net
 }
 estimate_parasitics -placement
@@ -1062,7 +1073,7 @@ foreach tap $gate_taps {
   set clock [lindex [dict get $domains $parent] 0]
   set input [clock_input $gate]
   set target [expr {[dict get $means $clock] - [dict get $delays $gate]}]
-  set net [gate_tap_choice $input $target [dict get $candidates $parent]]
+  set net [gate_tap_choice $input $target [dict get $candidates $parent] {100 200 400}]
   if {$net ne [$input getNet]} {
     $input disconnect
     $input connect $net
@@ -1071,6 +1082,321 @@ foreach tap $gate_taps {
 }
 puts "Spare leaves: [llength $gate_taps] tapped, $moved moved in the second pass"
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock pin slew and arrival window
+# ----------------------------------------------------------------------------
+
+# Both passes read the tree as legalized, since legalizing the taps and
+# pads moves them by up to 50 um
+detailed_placement
+estimate_parasitics -placement
+
+# Register clock pins of a net, SRAMs and gates left out
+proc register_loads {net} {
+  set found {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && ![is_gate $inst] && ![[$inst getMaster] isBlock]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Tree buffers that the tree builder and the trunks placed, as against taps
+proc is_tree_buffer {inst} {
+  return [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] &&
+                ![regexp {^clkbuf_(sram|spare)_} [$inst getName]]}]
+}
+
+proc worst_slew {iterms} {
+  set worst 0.0
+  foreach iterm $iterms {
+    set worst [expr {max($worst, [get_property [iterm_pin $iterm] slew_max])}]
+  }
+  return $worst
+}
+
+# Nets that a clock domain's tree drives through buffers from its top, a
+# port or a gate's output, that are no trunk
+proc domain_nets {inst} {
+  set net [[clock_input $inst] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set found {}
+  foreach candidate [buffered_nets $net] {
+    set driver [$candidate getFirstOutput]
+    if {$driver eq "NULL" || [regexp {^clkbuf_(trunk|hub|fork|pad|gates)_?} [[$driver getInst] getName]]} continue
+    lappend found $candidate
+  }
+  return $found
+}
+
+# A gate copy whose registers see too slow a clock edge is split in two by
+# location. The new copy joins its original's tree net, or the nearest gate
+# leaf with room.
+set split_count 0
+proc split_gate {gate} {
+  set block [ord::get_db_block]
+  set output [[$gate findITerm GCLK] getNet]
+  set members [placed_members [net_loads $output]]
+  set half [expr {([llength $members] + 1) / 2}]
+  lassign [bisect $members $half] first second
+  if {![llength $second]} {
+    return 0
+  }
+  incr ::split_count
+  regsub {_copy[0-9]+$} [$gate getName] {} original
+  set copy [odb::dbInst_create $block [$gate getMaster] "${original}_copy[expr {1000 + $::split_count}]"]
+  foreach pin {GATE SCE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block "[$output getName]_split$::split_count"]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  foreach member $second {
+    set iterm [lindex $member 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $gate setLocation {*}[centroid $first]
+  $copy setLocation {*}[centroid $second]
+  $copy setPlacementStatus PLACED
+  set parent [[$gate findITerm CLK] getNet]
+  if {[load_count $parent] >= 7} {
+    # The tree builder fills the gate leaves up to the fanout limit with
+    # its balancing loads. The copy takes the tree net in reach whose
+    # arrival is nearest its original's.
+    set target ""
+    foreach candidate $::split_candidates {
+      if {[lindex $candidate 0] eq $parent} {
+        set target [lindex $candidate 1]
+      }
+    }
+    if {$target eq ""} {
+      error "cts: no arrival for [$parent getName]"
+    }
+    set parent [gate_tap_choice [$copy findITerm CLK] $target $::split_candidates {100 200 400 800}]
+  }
+  [$copy findITerm CLK] connect $parent
+  return 1
+}
+
+set pin_slew $::env(CLOCK_PIN_SLEW)
+sta::worst_slack_cmd max
+set sized 0
+set leafed 0
+set slow_nets {}
+foreach net [clock_tree_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set registers [register_loads $net]
+  if {![llength $registers]} continue
+
+  # Registers on a net that also drives tree buffers get a leaf of their
+  # own, one stage deeper as the others are
+  set mixed 0
+  foreach load [net_loads $net] {
+    if {[is_tree_buffer [$load getInst]] || [is_gate [$load getInst]]} {
+      set mixed 1
+    }
+  }
+  if {$mixed && [is_tree_buffer $inst]} {
+    lassign [centroid [placed_members $registers]] x y
+    insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -load_pins [lmap iterm $registers {iterm_pin $iterm}] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkbuf_level_$leafed -net_name clknet_level_$leafed
+    incr leafed
+    continue
+  }
+  if {[worst_slew $registers] > $pin_slew} {
+    lappend slow_nets $net
+  }
+}
+set split_candidates [tap_candidates [domain_nets [lindex $register_gates 0]] clk_core]
+foreach net $slow_nets {
+  set inst [[$net getFirstOutput] getInst]
+  if {[is_gate $inst] && [lsearch -exact $unit_gates $inst] < 0} {
+    split_gate $inst
+  } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set size [regsub {.*_} [[$inst getMaster] getName] {}]
+    if {$size < 16} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
+      incr sized
+    }
+  }
+}
+puts "Clock pin slew: $leafed leaves for registers on tree nets, $split_count gate copies split, $sized leaf buffers sized up"
+figure clock_level_leaves $leafed
+figure register_gates_split $split_count
+figure clock_leaves_sized $sized
+estimate_parasitics -placement
+
+# Registers below each clock driver that is a leaf buffer or a gate copy,
+# with the drivers' input arrival and the earliest and latest register
+proc leaf_arrivals {} {
+  sta::worst_slack_cmd max
+  set found [dict create]
+  foreach net [clock_tree_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set registers [register_loads $net]
+    if {![llength $registers]} continue
+    set inst [$driver getInst]
+    set clock [expr {[string match *clk_sample* [$net getName]] ? "clk_sample" : "clk_core"}]
+    set times {}
+    foreach iterm $registers {
+      set latency [pin_latency [iterm_pin $iterm] $clock]
+      if {$latency ne ""} {
+        lappend times $latency
+      }
+    }
+    if {![llength $times]} continue
+    set input [pin_latency [iterm_pin [clock_input $inst]] $clock]
+    if {$input eq ""} continue
+    dict set found $inst [list $clock $input [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+  return $found
+}
+
+# The registers of clk_core are held in a window of CLOCK_WINDOW_NS below a
+# latest arrival of at most CLOCK_LATE_NS. The window's top is put where the
+# fewest leaves and gate copies fall outside it. A driver whose registers
+# end later moves its input to an earlier tree net in reach; one whose
+# registers start earlier takes a small buffer at its input.
+proc window_top {arrivals late_limit width} {
+  set ends {}
+  set lowest 1.0
+  dict for {inst figures} $arrivals {
+    lassign $figures clock input first last
+    if {$clock ne "clk_core"} continue
+    lappend ends [list $first $last]
+    set lowest [expr {min($lowest, $last)}]
+  }
+  set best_top $late_limit
+  set best_count [llength $ends]
+  for {set top $late_limit} {$top >= $lowest} {set top [expr {$top - 10e-12}]} {
+    set outside 0
+    foreach end $ends {
+      lassign $end first last
+      if {$last > $top || $first < $top - $width} {
+        incr outside
+      }
+    }
+    if {$outside < $best_count} {
+      set best_top $top
+      set best_count $outside
+    }
+  }
+  puts [format "Arrival window: top %.3f ns, %d of %d drivers outside" [ns $best_top] $best_count [llength $ends]]
+  return $best_top
+}
+
+detailed_placement
+estimate_parasitics -placement
+set width [expr {$::env(CLOCK_WINDOW_NS) * 1e-9}]
+set late_limit [window_top [leaf_arrivals] [expr {$::env(CLOCK_LATE_NS) * 1e-9}] $width]
+set early_limit [expr {$late_limit - $width}]
+set margin 60e-12
+set retapped 0
+set padded 0
+set outside_before 1000000
+set stalled 0
+for {set round 0} {$round < 5} {incr round} {
+  set arrivals [leaf_arrivals]
+  set outside 0
+  dict for {inst figures} $arrivals {
+    lassign $figures clock input earliest latest
+    if {$clock eq "clk_core" && ($latest > $late_limit || $earliest < $early_limit)} {
+      incr outside
+    }
+  }
+  if {$outside == 0} break
+  if {$outside >= $outside_before} {
+    incr stalled
+    if {$stalled == 2} {
+      puts "Arrival window round $round: $outside drivers outside, no fewer in two rounds; stopped"
+      break
+    }
+  } else {
+    set stalled 0
+    set outside_before $outside
+  }
+  set changes 0
+  set candidates [dict create]
+  dict for {inst figures} $arrivals {
+    lassign $figures clock input earliest latest
+    if {$clock ne "clk_core"} continue
+    set pin [clock_input $inst]
+    if {$latest > $late_limit} {
+      puts [format "Arrival window round %d: %s from %.3f to %.3f ns, input %.3f on %s" $round [$inst getName] \
+        [ns $earliest] [ns $latest] [ns $input] [[$pin getNet] getName]]
+      set domain [domain_nets $inst]
+      set key [[lindex $domain 0] getName]
+      if {![dict exists $candidates $key]} {
+        dict set candidates $key [tap_candidates $domain clk_core]
+      }
+      set target [expr {$late_limit - $margin - ($latest - $input)}]
+      # The net that the input is on reads its loads' mean arrival, which
+      # a far tap can trail by 0.1 ns or more, so it is no candidate
+      set current [$pin getNet]
+      set others {}
+      foreach candidate [dict get $candidates $key] {
+        if {[lindex $candidate 0] ne $current} {
+          lappend others $candidate
+        }
+      }
+      if {[catch {gate_tap_choice $pin $target $others {100 200 400}} net]} {
+        puts [format "Arrival window: %s ends at %.3f ns, no tree net in reach" [$inst getName] [ns $latest]]
+        continue
+      }
+      set arrival $input
+      foreach candidate $others {
+        if {[lindex $candidate 0] eq $net} {
+          set arrival [lindex $candidate 1]
+        }
+      }
+      if {$net ne [$pin getNet] && $arrival < $input - 20e-12} {
+        $pin disconnect
+        $pin connect $net
+        incr retapped
+        incr changes
+      } else {
+        puts [format "Arrival window: %s ends at %.3f ns from an input at %.3f, no earlier tree net in reach (best %s at %.3f)" \
+          [$inst getName] [ns $latest] [ns $input] [$net getName] [ns $arrival]]
+      }
+    } elseif {$earliest < $early_limit && $latest + 80e-12 < $late_limit} {
+      buffer_before $pin [box_centre [$inst getBBox]] $::env(CLOCK_PAD_BUFFER) window
+      incr padded
+      incr changes
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "Arrival window round $round: $changes changes"
+  if {!$changes} break
+}
+set arrivals [leaf_arrivals]
+set earliest 1.0
+set latest 0.0
+dict for {inst figures} $arrivals {
+  lassign $figures clock input first last
+  if {$clock ne "clk_core"} continue
+  set earliest [expr {min($earliest, $first)}]
+  set latest [expr {max($latest, $last)}]
+  if {$last > $late_limit || $first < $early_limit} {
+    puts [format "Arrival window: %s left from %.3f to %.3f ns, input %.3f" [$inst getName] [ns $first] [ns $last] [ns $input]]
+  }
+}
+puts [format "Arrival window: %d inputs moved, %d padded; clk_core registers from %.3f to %.3f ns" \
+  $retapped $padded [ns $earliest] [ns $latest]]
+figure window_retapped $retapped
+figure window_padded $padded
 
 detailed_placement
 
@@ -1102,7 +1428,7 @@ create_ndr -name clock_trunk -width {*2} -spacing {*2}
 set trunks 0
 foreach net [clock_tree_nets] {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [regexp {(^|/)clkbuf_(trunk|hub|fork)_} [[$driver getInst] getName]]} {
+  if {$driver eq "NULL" || [regexp {(^|/)clkbuf_(trunk|hub|fork|pad)_} [[$driver getInst] getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunks
   }
