@@ -37,8 +37,9 @@ proc read_flow_constraints {} {
   set_max_capacitance 0.20 [current_design]
 
   # Stepping B widens the precoder's four range detectors by one bit: the
-  # write data bits 13, 29, 45 and 61 and their upper neighbours gain spare
-  # MUX2, NOR2 and inverter loads and a path into the overflow flag. On the
+  # write data bits 13, 29, 45 and 61 and the two bits above each gain spare
+  # MUX2, NOR2 and inverter loads or delay on their path into the overflow
+  # flag. On the
   # layout of 9ccf338 that path missed setup by 0.645 ns in stepping B, and
   # the added load put bit 13's path into its SRAM 0.36 ns short, where
   # stepping A had 0.52 ns. The repairs of stepping A keep that much more
@@ -46,7 +47,7 @@ proc read_flow_constraints {} {
   # final reports time each revision as it is.
   if {![info exists ::final_report]} {
     set bits {}
-    foreach bit {13 14 29 30 45 46 61 62} {
+    foreach bit {13 14 15 29 30 31 45 46 47 61 62 63} {
       set net [get_nets -quiet [format {pre_wr_data[%d]} $bit]]
       if {[llength $net] != 1} {
         error "read_flow_constraints: no net pre_wr_data\[$bit\]"
