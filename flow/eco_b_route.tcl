@@ -129,6 +129,16 @@ figure antenna_nets [check_antennas]
 # net and to VDD on Metal2). The held signal nets of every marker join the
 # touched nets, and the make rule routes again from the patched DEF; the
 # database is written only once no violation is left.
+# A clock net stays held: rerouting it would move stepping B's clock arrival
+proc is_clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK A_CLK GCLK}} {
+      return 1
+    }
+  }
+  return [regexp {(^|/)(clk_|clknet_)} [$net getName]]
+}
+
 if {$violation_count} {
   set freed {}
   set channel [open $violations]
@@ -139,7 +149,7 @@ if {$violation_count} {
       set name [string map {\\ {}} $name]
       set net [$block findNet $name]
       if {$net eq "NULL" || [dict exists $touched $name] || [lsearch -exact $freed $name] >= 0} continue
-      if {[$net getSigType] ne "SIGNAL"} continue
+      if {[$net getSigType] ne "SIGNAL" || [is_clock_net $net]} continue
       lappend freed $name
     }
   }
