@@ -1180,7 +1180,7 @@ proc split_gate {gate} {
     if {$target eq ""} {
       error "cts: no arrival for [$parent getName]"
     }
-    set parent [gate_tap_choice [$copy findITerm CLK] $target $::split_candidates {100 200 400 800}]
+    set parent [gate_tap_choice [$copy findITerm CLK] $target $::split_candidates {100 200 400}]
   }
   [$copy findITerm CLK] connect $parent
   return 1
@@ -1395,6 +1395,27 @@ dict for {inst figures} $arrivals {
 }
 puts [format "Arrival window: %d inputs moved, %d padded; clk_core registers from %.3f to %.3f ns" \
   $retapped $padded [ns $earliest] [ns $latest]]
+
+# A move can load a leaf with another far tap, so leaf buffers are sized
+# up again where a register pin's slew is over the limit
+sta::worst_slack_cmd max
+set resized 0
+foreach net [clock_tree_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set registers [register_loads $net]
+  if {![llength $registers] || [worst_slew $registers] <= $pin_slew} continue
+  set size [regsub {.*_} [[$inst getMaster] getName] {}]
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $size < 16} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
+    incr resized
+  } else {
+    puts [format "Arrival window: %s drives register clock pins at %.3f ns of slew" [$inst getName] [worst_slew $registers]]
+  }
+}
+figure clock_leaves_sized_after_window $resized
+estimate_parasitics -placement
 figure window_retapped $retapped
 figure window_padded $padded
 
