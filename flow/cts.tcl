@@ -1407,12 +1407,25 @@ foreach net [clock_tree_nets] {
   set registers [register_loads $net]
   if {![llength $registers] || [worst_slew $registers] <= $pin_slew} continue
   set size [regsub {.*_} [[$inst getMaster] getName] {}]
-  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $size < 16} {
+  puts [format "Clock pin slew: %s drives register clock pins at %.3f ns" [$inst getName] [worst_slew $registers]]
+  if {[is_gate $inst] && [lsearch -exact $unit_gates $inst] < 0} {
+    split_gate $inst
+  } elseif {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  } elseif {$size < 16} {
     $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
-    incr resized
   } else {
-    puts [format "Arrival window: %s drives register clock pins at %.3f ns of slew" [$inst getName] [worst_slew $registers]]
+    # A strong tree buffer that the tree builder left driving registers
+    # directly: its registers get two leaves of their own
+    foreach group [bisect [placed_members $registers] [expr {([llength $registers] + 1) / 2}]] {
+      lassign [centroid $group] x y
+      insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -load_pins [lmap member $group {iterm_pin [lindex $member 2]}] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_level_$leafed -net_name clknet_level_$leafed
+      incr leafed
+    }
   }
+  incr resized
 }
 figure clock_leaves_sized_after_window $resized
 estimate_parasitics -placement
