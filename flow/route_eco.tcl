@@ -162,6 +162,47 @@ if {$needed} {
   set state [instance_state]
   global_route -start_incremental
 
+  # Clock arrival window on the extraction. A leaf or gate copy whose first
+  # register is clocked more than 0.50 ns before the latest takes a small
+  # buffer at its input, against the specification's skew of 0.6 ns. The tree stage judges arrival on
+  # placement estimates, and on the layout of 7c70820 three spare leaves
+  # tapped 300 um or more from their tree nets came out 0.17 ns earlier
+  # routed, for a skew of 0.616 ns.
+  set arrivals [dict create]
+  set latest 0.0
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || ![[$inst getMaster] isSequential] || [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    set pin [get_pins [$iterm getName]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times clk_core slow]} continue
+    set arrival [dict get $times clk_core slow]
+    set driver [[$net getFirstOutput] getInst]
+    if {![dict exists $arrivals $driver] || $arrival < [dict get $arrivals $driver]} {
+      dict set arrivals $driver $arrival
+    }
+    set latest [expr {max($latest, $arrival)}]
+  }
+  set early_limit [expr {$latest - 0.50e-9}]
+  set padded 0
+  dict for {driver arrival} $arrivals {
+    if {$arrival >= $early_limit} continue
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    lassign [$driver getLocation] x y
+    incr padded
+    insert_buffer -buffer_cell $::env(CLOCK_PAD_BUFFER) -load_pins [get_pins [$input getName]] \
+      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+      -buffer_name clkbuf_ecopad_$padded -net_name clknet_ecopad_$padded
+    puts [format "route_eco: %s first clocks a register at %.3f ns, %.3f ns before the latest; padded" \
+      [$driver getName] [sta::format_time $arrival 3] [sta::format_time [expr {$latest - $arrival}] 3]]
+  }
+  figure eco_clock_pads $padded
+
   # The few nets of an ECO may pass through a congested edge; the detailed
   # route decides
   grt::set_allow_congestion 1
