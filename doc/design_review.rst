@@ -579,6 +579,81 @@ the fix in the build and the test or run that covers it. Figures marked
        database's netlist and uses placement or global-route parasitics.
        On release 1.0 it read 92.15 mW after the tree and 94.58 mW on the
        final database, against sign-off's 93.52 mW.
-     - Not covered on the gated design: Verilator stops with an internal
-       fault when it builds the estimate's SAIF trace of a netlist with
-       the register gates (runs/power_1_1.rst section 3).
+     - ``make power-tree-estimate`` reads a gated database with the pin
+       activity of an earlier sign-off run, since Verilator stops with an
+       internal fault when it builds the SAIF trace of a gated netlist. On
+       the layout of 9ccf338 it read 69.25 mW at the tree stage and
+       69.49 mW on the final database, against sign-off's 70.81 mW
+       (runs/power_1_1.rst section 3).
+
+6. Review of the tree for power
+===============================
+
+The second version of the clock tree (sg13g2_buf_8 trees, small fork pads,
+gate copies split by slew, the arrival window) and the stepping B margin
+changed sections 7, 9 and 10 of the specification. They were reviewed by a
+reviewer who had not written them, with the requirements, the plan and the
+changed sections, and the flow scripts for reference. The findings are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C34
+     - The margin for stepping B covered only the new bit and the bit
+       above it. The changed detectors also put a spare NOR2 and inverter,
+       0.32 to 0.49 ns for each group 34 to 73 um away (est.), into the
+       paths from the top bit of each pair through the existing pair
+       gates. At 0.52 ns of stepping A slack, as on 9ccf338, stepping B
+       would miss by 0.11 to 0.46 ns (est.).
+     - high
+     - Bits 15, 31, 47 and 63 join the flow's max delay (7c70820). Nets on
+       the far side of an inverter that drives a bit are still not in it.
+     - Stepping B's sign-off slack; the flow's global-route and ECO slack,
+       which include the margin.
+   * - C35
+     - The fork pads do not add 0.12 ns each. The first (sg13g2_buf_16)
+       adds 0.14 to 0.17 ns and the sg13g2_buf_2 before it 0.15 ns
+       (est.), so a branch can still end up to 0.11 ns after the latest
+       and raise the next round's target.
+     - medium
+     - None. The pad count rounds down, and the balancing stops in four
+       rounds.
+     - The tree stage's balance rounds (spread at the last round) and the
+       project's clock check on the routed layout.
+   * - C36
+     - A window move can hang a 400 um tap on a register leaf, and a split
+       gate copy could go 800 um away. Two such taps on a sg13g2_buf_4
+       leaf of 6 registers give 0.175 ns at the typical corner (est.),
+       over the 150 ps limit, and nothing checked register pin slew after
+       the window.
+     - medium
+     - Leaf buffers over the slew estimate are sized up after the window,
+       and split copies are tapped within 400 um (fd45170).
+     - Figure clock_leaves_sized_after_window; sign-off clocks on the
+       routed layout.
+   * - C37
+     - The ECO route's rounds free any held signal net named in a marker
+       and route it again without timing, and a clock net typed SIGNAL
+       could have been freed. A freed net 60 um longer on a nand2_1 loses
+       0.09 ns (est.), which no metal change can win back.
+     - medium
+     - Clock nets are never freed (ba26bcd). The timing of freed nets is
+       not checked before sign-off.
+     - Stepping B's sign-off slack; eco_routed.txt lists the freed nets.
+   * - C38
+     - The window is only printed, not enforced, and it leaves out the
+       SRAM clock pins, which the project's clock check counts. The
+       routed skew has read 0.03 to 0.08 ns over the tree stage's
+       estimate.
+     - low
+     - None at the tree stage. The routed-layout ECO pads any leaf or gate
+       copy whose first register is clocked over 0.50 ns before the latest
+       on the extraction (650570b).
+     - The project's clock check on the routed layout.

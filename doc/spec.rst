@@ -409,6 +409,11 @@ what it needs is built into stepping A.
 * Each precoder range detector is a small module that tests the top bits of a
   pass output. Stepping A tests two bits, stepping B three. The change takes
   two inverters, a MUX2 and a NOR2 from a nearby spare group.
+* The widened detector's new bit and its upper neighbour gain spare loads,
+  and the new bit a path into the overflow flag. Stepping A's flow keeps
+  1.3 ns more setup slack than the period asks on every path through write
+  data bits 13, 14, 29, 30, 45, 46, 61 and 62 (a flow constraint only; on
+  the layout of 9ccf338 stepping B missed setup there by 0.645 ns).
 * The descriptor bit ``active`` enables the precoder and IFFT clock gates for
   its stage and makes txout send zeros when low. Stepping A sets it for every
   symbol of a subframe with any transmission. Stepping B also clears it for
@@ -462,12 +467,14 @@ all the time. The 47 gates of the precoder and the IFFT would sit behind
 their unit's gate. Each of them instead takes the unit gate's enable as
 well, through an AND2, and is clocked from ``clk_core``, so that no gate is
 behind another and the unit's registers are clocked exactly as before.
-Before the clock tree, each gate is copied until a copy clocks at most 6
-registers within a half-perimeter of 40 um, and each copy is placed at the
+Before the clock tree, each gate is copied until a copy clocks at most 8
+registers within a half-perimeter of 50 um, and each copy is placed at the
 centre of its registers, so that it drives them as a leaf buffer would
-(2,188 gates in the tree stage of 53fea61). The gates hang on a branch
-of their own from the clock hub, with a tree for each free region, whose
-leaf buffers drive up to 6 gates each. The hub's balancing sets the mean
+(1,838 gates on the placement of 9ccf338). Once the tree is built, a copy
+whose registers see a slow-corner slew estimate over 0.18 ns is split in
+two by location (74 of them there). The gates hang on a branch of their own
+from the clock hub, with a tree for each free region, whose leaf buffers
+drive up to 6 gates each. The hub's balancing sets the mean
 arrival of the gated registers level with the free ones: their tree is
 shallower than the free registers' by about the delay of the gate. No spare
 flop is clocked through a register gate.
@@ -483,8 +490,21 @@ as clock-gating checks in every mode.
 The trees drive about 3,000 free-running registers, 315 spare flops and the
 gates, instead of 7,900 registers. Leaf buffers are sg13g2_buf_4, which
 drives a leaf of up to 8 loads (under 40 fF) within the slew limit, in place
-of sg13g2_buf_8. The trunks and the tree above the leaves keep sg13g2_buf_8
-and sg13g2_buf_16, and only the trunks have a non-default rule. A spare flop
+of sg13g2_buf_8. The tree builder's trees above the leaves take
+sg13g2_buf_8, root included: with sg13g2_buf_16 there, 209 buffers took
+5.1 mW of the tree stage's workload estimate. The trunks, the hub and the
+forks keep sg13g2_buf_16, and only they have a non-default rule. A fork's
+balancing delay is one sg13g2_buf_16 next to the branch, which drives its
+wire, and sg13g2_buf_2 before it, about 0.12 ns each. After the taps the
+tree is held in a window: the latest register arrival at 2.65 ns or less
+(slow corner, placement estimate) and every register within 0.45 ns of it.
+A leaf or gate copy that ends later moves its input to an earlier tree net
+within 400 um, one that starts earlier takes an sg13g2_buf_2 at its input.
+Registers on a tree net that also drives tree buffers get a leaf buffer of
+their own, so that every register is one leaf below the tree. The
+routed-layout ECO reads the register clock pins again on the extraction and
+gives any leaf or gate copy whose first register is clocked over 0.50 ns
+before the latest a small buffer at its input. A spare flop
 with no leaf within 100 um gets a leaf buffer of its own, tapped onto the
 free-running tree where the arrival leads the registers by the leaf's
 delay. Spare groups stand 91 um apart, and a leaf shared by two of them
