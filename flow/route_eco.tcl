@@ -226,7 +226,12 @@ if {$needed} {
 
   repair_design -match_cell_footprint -slew_margin 15 -cap_margin 15
   size_up_slew_drivers
-  repair_timing -setup -setup_margin $setup_margin -match_cell_footprint
+  # Setup is repaired by sizing and pin swaps only. With buffering, the
+  # repair strung 16 sg13g2_buf_1 in series on a precoder path on the
+  # layout of 2fa8de4: it read +0.147 ns on estimates for the new nets and
+  # -0.534 ns once routed, since legalization had moved its cells up to
+  # 126 um.
+  repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -sequence "unbuffer,sizeup,swap"
   repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
   foreach net $trunk_nets {
     $net setDoNotTouch 0
