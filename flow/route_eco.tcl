@@ -127,6 +127,7 @@ proc size_up_slew_drivers {} {
 # Timing on the routed layout
 # ----------------------------------------------------------------------------
 
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 extracted_timing $::env(STAGE_INPUT)
 
 # The ECO repairs to sign-off's design rules, the Liberty's, not to the
@@ -197,11 +198,75 @@ if {$needed} {
     incr padded
     insert_buffer -buffer_cell $::env(CLOCK_PAD_BUFFER) -load_pins [get_pins [$input getName]] \
       -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
-      -buffer_name clkbuf_ecopad_$padded -net_name clknet_ecopad_$padded
+      -buffer_name clkbuf_ecopad_${round}_$padded -net_name clknet_ecopad_${round}_$padded
     puts [format "route_eco: %s first clocks a register at %.3f ns, %.3f ns before the latest; padded" \
       [$driver getName] [sta::format_time $arrival 3] [sta::format_time [expr {$latest - $arrival}] 3]]
   }
   figure eco_clock_pads $padded
+
+  # Useful skew for setup misses: where a capture register is clocked before
+  # its launch register, its clock driver takes a small buffer at its input
+  # (0.12 ns at the slow corner, 0.05 at the fast), if every register of
+  # that driver has the setup slack to launch later and the hold slack to
+  # capture later. On the layout of 2fa8de4 the worst precoder paths were
+  # captured 0.31 ns before they were launched.
+  set skewed 0
+  set seen [dict create]
+  sta::worst_slack_cmd max
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max [expr {$::env(ECO_SETUP_MARGIN) + 0.13}]] {
+    if {$skewed >= 40} break
+    set capture [get_property $path_end endpoint_clock_pin]
+    set launch [get_property $path_end startpoint]
+    if {$capture eq "" || $launch eq ""} continue
+    set launch_iterm [sta::sta_to_db_pin $launch]
+    if {$launch_iterm eq "NULL" || $launch_iterm eq "" || [[$launch_iterm getInst] findITerm CLK] eq "NULL"} continue
+    set launch [get_pins [[[$launch_iterm getInst] findITerm CLK] getName]]
+    set capture_time [pin_latency $capture clk_core]
+    set launch_time [pin_latency $launch clk_core]
+    if {$capture_time eq "" || $launch_time eq "" || $capture_time > $launch_time - 0.03e-9} continue
+    set iterm [sta::sta_to_db_pin $capture]
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {[dict exists $seen $driver]} continue
+    dict set seen $driver 1
+    set room 1
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set register [$load getInst]
+      if {![[$register getMaster] isSequential]} {
+        set room 0
+        break
+      }
+      foreach pin [$register getITerms] {
+        if {[$pin getNet] eq "NULL" || [[$pin getMTerm] getName] in {CLK}} continue
+        set name [$pin getName]
+        if {[$pin isOutputSignal]} {
+          set slack [get_property [get_pins $name] slack_max]
+          if {$slack ne "" && $slack ne "INF" && $slack < 0.30} {
+            set room 0
+          }
+        } elseif {[$pin isInputSignal]} {
+          set slack [get_property [get_pins $name] slack_min]
+          if {$slack ne "" && $slack ne "INF" && $slack < 0.15} {
+            set room 0
+          }
+        }
+      }
+    }
+    if {!$room} continue
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    lassign [$driver getLocation] x y
+    incr skewed
+    insert_buffer -buffer_cell $::env(CLOCK_PAD_BUFFER) -load_pins [get_pins [$input getName]] \
+      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+      -buffer_name clkbuf_ecoskew_${round}_$skewed -net_name clknet_ecoskew_${round}_$skewed
+    puts [format "route_eco: %s clocks %s %.3f ns before its launch; padded" \
+      [$driver getName] [get_full_name $capture] [sta::format_time [expr {$launch_time - $capture_time}] 3]]
+  }
+  figure eco_skew_pads $skewed
 
   # The few nets of an ECO may pass through a congested edge; the detailed
   # route decides
@@ -357,10 +422,32 @@ if {$reason ne ""} {
 
 # A rejected ECO's session no longer matches the database it passes on, so
 # only the figures from before the repair stand for it
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+figure eco_round $round
+set after {}
 if {![dict get $::stage_figures eco_rejected]} {
   timing_figures
   clock_figures
   cell_figures
   figure antenna_nets [check_antennas]
+  set after [worst_slacks]
 }
 write_figures
+
+# The cells that the repair resized lose their wires and are timed on
+# estimates until routed; on the layout of 2fa8de4 a repair that read
+# +0.113 ns came out -0.220 ns routed. A result still short of its margins
+# goes through another round in a session of its own, on its extraction.
+if {[llength $after] && $round < 3 &&
+    (min([lindex $after 0], [lindex $after 2]) < $::env(ECO_SETUP_MARGIN) * 1e-9 ||
+     min([lindex $after 1], [lindex $after 3]) < 0.0)} {
+  set previous [stage_file round$round.odb]
+  file copy -force $::env(STAGE_OUTPUT) $previous
+  puts "route_eco: round $round leaves setup [sta::format_time [tcl::mathfunc::min [lindex $after 0] [lindex $after 2]] 3] ns, hold [sta::format_time [tcl::mathfunc::min [lindex $after 1] [lindex $after 3]] 3] ns; another round"
+  set ::env(ECO_ROUND) [expr {$round + 1}]
+  set ::env(STAGE_INPUT) $previous
+  if {[catch {ord::thread_count} threads]} {
+    set threads 4
+  }
+  exec openroad -no_init -no_splash -threads $threads -exit [file join $::env(FLOW_DIR) route_eco.tcl] >@ stdout 2>@ stderr
+}
