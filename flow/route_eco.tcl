@@ -211,6 +211,7 @@ if {$needed} {
   # capture later. On the layout of 2fa8de4 the worst precoder paths were
   # captured 0.31 ns before they were launched.
   set skewed 0
+  set skew_drivers {}
   set seen [dict create]
   sta::worst_slack_cmd max
   foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
@@ -254,6 +255,15 @@ if {$needed} {
       }
     }
     if {!$room} continue
+    incr skewed
+    lappend skew_drivers $driver
+    puts [format "route_eco: %s clocks %s %.3f ns before its launch; padded" \
+      [$driver getName] [get_full_name $capture] [sta::format_time [expr {$launch_time - $capture_time}] 3]]
+  }
+
+  # The paths found above are no longer valid once the netlist changes
+  set skewed 0
+  foreach driver $skew_drivers {
     set input [$driver findITerm A]
     if {$input eq "NULL"} {
       set input [$driver findITerm CLK]
@@ -263,8 +273,6 @@ if {$needed} {
     insert_buffer -buffer_cell $::env(CLOCK_PAD_BUFFER) -load_pins [get_pins [$input getName]] \
       -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
       -buffer_name clkbuf_ecoskew_${round}_$skewed -net_name clknet_ecoskew_${round}_$skewed
-    puts [format "route_eco: %s clocks %s %.3f ns before its launch; padded" \
-      [$driver getName] [get_full_name $capture] [sta::format_time [expr {$launch_time - $capture_time}] 3]]
   }
   figure eco_skew_pads $skewed
 
