@@ -214,12 +214,19 @@ if {$needed} {
   set skew_drivers {}
   set seen [dict create]
   sta::worst_slack_cmd max
+  # Pin names first: a later timing query frees the path ends
+  set pairs {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
                       -slack_max [expr {$::env(ECO_SETUP_MARGIN) + 0.13}]] {
-    if {$skewed >= 40} break
     set capture [get_property $path_end endpoint_clock_pin]
     set launch [get_property $path_end startpoint]
     if {$capture eq "" || $launch eq ""} continue
+    lappend pairs [list [get_full_name $capture] [get_full_name $launch]]
+  }
+  foreach pair $pairs {
+    if {$skewed >= 40} break
+    set capture [get_pins [lindex $pair 0]]
+    set launch [get_pins [lindex $pair 1]]
     set launch_iterm [sta::sta_to_db_pin $launch]
     if {$launch_iterm eq "NULL" || $launch_iterm eq "" || [[$launch_iterm getInst] findITerm CLK] eq "NULL"} continue
     set launch [get_pins [[[$launch_iterm getInst] findITerm CLK] getName]]
