@@ -504,7 +504,10 @@ Registers on a tree net that also drives tree buffers get a leaf buffer of
 their own, so that every register is one leaf below the tree. The
 routed-layout ECO reads the register clock pins again on the extraction and
 gives any leaf or gate copy whose first register is clocked over 0.50 ns
-before the latest a small buffer at its input. A spare flop
+before the latest a small buffer at its input. It also delays the clock of
+a capture register that is clocked before the register launching its
+worst path, where every register of that leaf keeps 0.30 ns of setup and
+0.15 ns of hold slack, and it repairs setup by sizing only. A spare flop
 with no leaf within 100 um gets a leaf buffer of its own, tapped onto the
 free-running tree where the arrival leads the registers by the leaf's
 delay. Spare groups stand 91 um apart, and a leaf shared by two of them

@@ -73,6 +73,27 @@ and the testbench are unchanged.
      - Stepping B's ECO handles a range detector that synthesis split into
        two terms (low_im, without the hold multiplexers).
      - flow/eco_b.tcl
+   * - 22a581a, fd45170
+     - The tree builder's trees take sg13g2_buf_8 at every level; a fork's
+       pads are one sg13g2_buf_16 and sg13g2_buf_2 before it; gate copies
+       of 8 registers within 50 um, split in two where the slew estimate
+       is over 0.18 ns; registers on a net that also drives tree buffers
+       get a leaf; the arrival window (2.65 ns at most, 0.45 ns wide);
+       leaves sized up again after it.
+     - flow/cts.tcl, flow/backend.mk
+   * - 3278e1c, 7c70820
+     - The flow's repairs keep 1.3 ns more setup slack on every path
+       through the write data bits that stepping B's detectors change.
+     - flow/common.tcl, flow/config.mk
+   * - 58437ab, ba26bcd
+     - Stepping B's ECO route frees the held signal nets that a router
+       marker names and routes again, up to three rounds; clock nets stay
+       held.
+     - flow/eco_b_route.tcl, flow/stepping_b.mk
+   * - 1ad134d
+     - ``make power-tree-estimate``: the workload power of a gated
+       database with the activity of an earlier sign-off run.
+     - scripts/power_tree_estimate.tcl, scripts/checks.mk
 
 3. The flow's estimate at the tree stage
 ========================================
@@ -89,9 +110,31 @@ tree, 14.99 against 14.56 for the combinational cells and 13.59 against
 On the gated netlists its bench build failed: Verilator 5.046 stopped
 with an internal fault (status 139) when it built the SAIF trace, and with
 an internal error in V3Localize without -fno-localize. It built without the
-trace. No change of this release was therefore judged by its power at the
-tree stage. The tree stage was judged on its timing and clock figures, and
-the power on sign-off's run of the release layout.
+trace.
+
+``make power-tree-estimate POWER_ODB=... POWER_SIGNOFF=...`` therefore
+takes the activity of an earlier sign-off run instead. Each pin that keeps
+its name takes its simulated activity, a gate copy takes its original's,
+and the rest (mostly new tree buffers) take the activity that OpenSTA
+propagates from the clock ports. Power is read at the typical corner with
+placement parasitics. It was correlated once with sign-off, on the layout
+of 9ccf338 with the activity of the power run of section 5, as in the
+following table.
+
+=====================  ==========  ==========  ==========
+Kind                   Tree stage  Final       Sign-off
+=====================  ==========  ==========  ==========
+Flip-flops             20.35       20.36       20.52
+Clock tree             17.65       17.71       18.43
+Clock gates            4.56        4.56        4.57
+Combinational          13.10       13.26       13.66
+SRAM macros            13.59       13.59       13.63
+Total                  69.25       69.49       70.81
+=====================  ==========  ==========  ==========
+
+The tree stage reads 2.2% under sign-off, so a tree-stage figure of
+68.4 mW or less was taken as the mark for 70.0 mW. Each tree of section 7
+was judged with it.
 
 4. Run of 9ccf338
 =================
@@ -219,7 +262,81 @@ database of the 7-register trial read the two means 0.16 ns apart. None
 of these was routed. The flow of 8866bde is therefore not yet fit for
 release.
 
-7. Not checked
+7. Tree for power
+=================
+
+The 9ccf338 layout's per-instance table (section 5) put 9.45 mW in 387
+sg13g2_buf_16, 209 of them in the tree builder's trees and 72 as trunk and
+pad buffers, and 8.80 mW in 769 sg13g2_buf_4 leaves, most of it the
+registers' clock pins. Each tree below was built by the tree stage from
+9ccf338's placed database and read with the estimate of section 3. The
+clk_core figures are the stage's own (slow corner, placement parasitics).
+
+======================================  ===========  ==================================
+Tree                                    Estimate mW  clk_core
+======================================  ===========  ==================================
+9ccf338 (buf_8 and buf_16 trees)        69.25        2.211 to 2.725 ns
+buf_8 and buf_16 trees, small pads,     68.82        mean 2.62 ns before the fix below
+split copies, window
+buf_8 trees, buf_16 tree roots          67.55        2.018 to 2.717 ns, 0.699 ns skew
+buf_8 trees and roots                   66.01        2.644 ns at most, 0.535 ns skew
+buf_8 trees and roots, buf_2 leaves     66.09        window moves diverged, 3.51 ns
+======================================  ===========  ==================================
+
+With sg13g2_buf_8 at every level of the trees the estimate fell by
+3.2 mW, and sg13g2_buf_2 leaves saved nothing more, since most of a leaf's
+power is the clock pins it drives. Two faults of the new steps were found
+on the way. Pads of sg13g2_buf_2 delay 0.12 to 0.13 ns, not 0.10, so a
+rounded count padded branches past the latest, which raised every other
+branch's target in the next round: the whole tree came out 0.25 ns late
+(mean 2.62 ns). The count now rounds down unless three quarters of a stage
+short. The window then judged a tap by its net's mean arrival, which a far
+tap on that net trails by up to 0.13 ns, and spare leaves had been tapped
+up to 1,200 um away. Taps now stay within 400 um, and the net that an input
+is on is no candidate. On the last trial's database the window ended with
+clk_core from 2.184 to 2.640 ns and an estimate of 65.84 mW before repair.
+
+8. Run of 2cf873d
+=================
+
+The repository was cloned at fd45170 into
+/var/tmp/r12/a/b/athlone-ulmod-rel, with build/ linked to a new, empty
+cache folder, and ``make -j2 signoff JOBS=8 SIGNOFF_FLAGS=--record`` was
+run in it. The clone was advanced five times as faults of the later stages
+were found and fixed: to 2fa8de4 before the tree stage, and to 650570b,
+044b360, 961504d, 7726c8b and 2cf873d before the routed-layout ECO. Each
+stage reruns on a change of its inputs' content, so synthesis, placement,
+the tree, global and detailed route are those of the final commit. The
+flow's stage figures are given in the following table.
+
+==========================  =========================================================
+Stage                       Result
+==========================  =========================================================
+Synthesis                   ce47e5f3 (as 9ccf338), 156 register gates on 4,900
+                            registers
+Placement                   73,298 cells, +0.062 ns, 0 trial-route overflow
+Clock tree                  1,868 gate copies, 68 split by slew, +0.244 ns, hold
+                            +0.091 ns fast; clk_core 2.610 ns at most, 0.451 ns skew;
+                            tree estimate 66.18 mW
+Global route                0 overflow, -0.444 ns
+Detailed route              0 violations, -0.152 ns, hold +0.033 ns fast, clk_core
+                            2.504 ns at most, 0.587 ns skew
+==========================  =========================================================
+
+The routed layout read clk_core's register skew at 0.616 ns on the
+extraction (rise, slow corner): three spare leaves tapped 300 um or more
+from their tree nets came out 0.17 ns earlier than the tree stage's
+estimate. Its worst setup paths, in the precoder's butterfly, were
+captured up to 0.09 ns before they were launched. The ECO as it stood
+repaired setup with buffers and read +0.147 ns on estimates, but had
+strung 16 sg13g2_buf_1 in series, and read -0.534 ns once routed. Sized
+only, it read +0.113 ns and -0.220 ns. The ECO now pads early leaves and
+early capture gates (section 10.2 of the specification), sizes without
+buffers, and runs further rounds on its own extraction. Two versions of it
+crashed in OpenSTA (signal 11) while it read the found paths after a
+timing query; both are fixed.
+
+9. Not checked
 ==============
 
 - Sign-off of a layout with every gate on the tree. The 70.81 mW is that of

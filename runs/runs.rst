@@ -199,3 +199,23 @@ run that decided something is in this folder.
      - not run
      - not measured
      - power_1_1.rst section 6; clk_core skew 0.83 and 0.81 ns (estimates), not routed
+   * - tree_9ccf338
+     - 22a581a to 2fa8de4, tree stage only, from the placement of 9ccf338
+     - clock tree
+     - +0.245 (flow)
+     - 0
+     - +0.084 fast (flow)
+     - not run
+     - not run
+     - not measured
+     - power_1_1.rst section 7; tree estimate 66.01 mW against 69.25 with sg13g2_buf_8 trees
+   * - gates_2cf873d
+     - fd45170 (make signoff from a fresh clone in another folder), advanced to 2fa8de4 before the tree and to 2cf873d before the ECO
+     - GDS of stepping A; sign-off started
+     - +0.012 (flow, ECO round 3)
+     - 0 (flow)
+     - +0.043 fast (flow)
+     - 0
+     - 0 router violations
+     - 1.196 final
+     - power_1_1.rst section 8; tree estimate 66.18 mW; clk_core skew 0.496 ns (flow)

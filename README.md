@@ -50,27 +50,28 @@ The targets of the specification are given with the figures of release
 ## Status
 
 Release 1.1 (workload power at most 70.0 mW, every other target held) is
-not reached. Synthesis now gives every set of at least 4 registers with a
-load enable its own clock gate (156 gates on 4,900 registers), and the
-tree stage copies the gates, builds them into the clock tree on a branch
-of their own, and gives spare flops with no leaf in reach a leaf of their
-own (82c627e, 53fea61, 8866bde). The RTL and the testbench are unchanged,
-and the project's copy of the lock equals it. One `make signoff` from a
-fresh clone of 9ccf338 wrote stepping A's GDS in 1 hour 27 minutes, with
-setup +0.104 ns and hold +0.062 ns in the flow, but sign-off failed: the
-tree builder had left 3 gate copies' clock pins open (6 registers
-unclocked), 109 register clock pins were over the 150 ps slew limit, and
-the project's clock check read clk_core at 2.703 ns, over 2.7 ns.
-With those 3 pins connected by hand, sign-off's power check read 70.81 mW,
-from 93.52 mW (runs/power_1_1.rst). The flow now rejoins such pins and
-stops on any open clock pin, and holds gate copies and spare leaves to the
-slew limit, but its tree stage then read a clk_core skew of 0.83 ns
-(estimate), so no layout of it was routed. Stepping B's sign-off on that
-layout also found its own faults: three Metal2 shorts on the rerouted
-pre_wr_data[61] and a setup miss of 0.645 ns into u_writer.over through
-the changed range detectors. The strict antenna deck, on the
-GDS of 9ccf338, marks no SRAM gate, after each SRAM address and enable pin
-got a buffer of its own (308a136). signoff/pending lists what is open.
+not reached. Synthesis gives every set of at least 4 registers with a load
+enable its own clock gate (156 gates on 4,900 registers), and the tree
+stage copies the gates, builds them into the clock tree on a branch of
+their own, splits copies whose clock slew is over its estimate's limit,
+builds the tree builder's trees of sg13g2_buf_8 and holds the register
+arrival in a window (82c627e, 22a581a, fd45170, 2fa8de4). The routed-layout
+ECO pads clock leaves that the extraction shows early, delays capture
+clocks that come before their launch on the worst paths, repairs setup by
+sizing only and runs up to three rounds (650570b to 2cf873d). The RTL and
+the testbench are unchanged, and the project's copy of the lock equals it.
+
+On the placement of 9ccf338 the tree stage's workload estimate
+(`make power-tree-estimate`, the activity of a sign-off run) fell from
+69.25 to 66.01 mW with the new tree; it reads 2.2% under sign-off
+(runs/power_1_1.rst). One `make signoff` from a fresh clone of fd45170,
+advanced to 2cf873d as the ECO's faults were fixed, read 66.18 mW at the
+tree stage, clk_core at 2.610 ns at most with 0.451 ns of skew, and routed
+with no violation; its ECO brought setup from -0.152 ns to -0.029 ns in two
+rounds, with clk_core's skew at 0.500 ns. The measured power, the
+sign-off of both revisions and the strict antenna deck on that layout are
+in runs/power_1_1.rst as far as they were run. signoff/pending lists what
+is open.
 
 Release 1.0 is commit fb63a46. One `make signoff` from a fresh clone of it,
 in a folder of another name and depth than the working checkout and with
@@ -190,7 +191,11 @@ parasitics (build/checks/power). On release 1.0's final and clock-tree
 databases it read 94.58 and 92.15 mW against sign-off's 93.52 mW. On a
 netlist with the register gates its bench build stops in Verilator (an
 internal fault while it builds the SAIF trace), so it is not yet of use
-on the current design.
+on the current design. `make power-tree-estimate POWER_ODB=...
+POWER_SIGNOFF=build/signoff/ulmod` reads such a database with the pin
+activity of an earlier sign-off run instead (build/checks/power_tree). On
+the layout of 9ccf338 it read 69.25 mW at the tree stage and 69.49 mW on
+the final database, against sign-off's 70.81 mW.
 
 `build/` is where every result goes. Make it a link to a cache folder if the
 results must survive a new checkout.
