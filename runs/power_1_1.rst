@@ -336,6 +336,26 @@ buffers, and runs further rounds on its own extraction. Two versions of it
 crashed in OpenSTA (signal 11) while it read the found paths after a
 timing query; both are fixed.
 
+The ECO's three rounds read setup at -0.075, -0.029 and +0.012 ns and hold
+at +0.030, +0.044 and +0.043 ns (fast), with 4 early leaves and 7 capture
+gates padded; the final stage read setup +0.012 ns, hold +0.043 ns and
+clk_core from 2.008 to 2.504 ns (0.496 ns). The estimate of section 3 read
+66.43 mW on the final database. Sign-off of stepping A then gave the
+results below, as far as it had run when this was written.
+
+- power: 67.73 mW (the per-instance table's total), 2.27 mW under the goal.
+  Its only failed item was the pending row that the clone's signoff/pending
+  still carried from 9ccf338.
+- clocks passed the slew limit at every register clock pin; structure,
+  crossings, equiv and constrained passed every item but the same stale
+  pending rows.
+- size, bench, placement, antenna, grid, coverage, electrical, parasitics,
+  corners, slack (42 of 42), macros, exceptions, sdc, routing and lvs
+  passed.
+
+The strict antenna deck ran for 19 minutes on the final GDS and marked no
+gate.
+
 9. Not checked
 ==============
 

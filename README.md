@@ -39,7 +39,7 @@ The targets of the specification are given with the figures of release
 | Coverage | 90% lines and branches | 95.6% lines, 92.1% branches | sign-off coverage |
 | Insertion delay, skew | 2.7 ns, 0.6 ns | clk_core 2.515 ns max, skew 0.398 ns with the SRAM clock pins; clk_sample 1.385 ns, 0.089 ns | project clock check, slow corner |
 | Spare cells | 3% of cell area, 60 um reach | 3.33%, 51.1 um, every spare flop on a shared leaf | project spare check |
-| Workload power | 70.0 mW at most (from release 1.1) | not met: 93.52 mW; 70.81 mW on the layout of 9ccf338 with 3 clock pins connected by hand | sign-off power; runs/power_1_1.rst |
+| Workload power | 70.0 mW at most (from release 1.1) | 93.52 mW in release 1.0; 67.73 mW on the layout of 2cf873d, whose whole sign-off is not finished | sign-off power; runs/power_1_1.rst section 8 |
 | Static IR drop | 3% per rail | 0.113% (1.35 mV) at 93.52 mW | sign-off ir |
 | Routing, DRC and LVS | clean | clean | sign-off routing, drc, lvs |
 | RTL equivalence | every register shown equal | 7 of 7 items; 89 of 24,284 compare points by 20,000 random cycles | sign-off rtl |
@@ -68,9 +68,14 @@ On the placement of 9ccf338 the tree stage's workload estimate
 advanced to 2cf873d as the ECO's faults were fixed, read 66.18 mW at the
 tree stage, clk_core at 2.610 ns at most with 0.451 ns of skew, and routed
 with no violation; its ECO brought setup from -0.152 ns to -0.029 ns in two
-rounds, with clk_core's skew at 0.500 ns. The measured power, the
-sign-off of both revisions and the strict antenna deck on that layout are
-in runs/power_1_1.rst as far as they were run. signoff/pending lists what
+rounds, to +0.012 ns with clk_core's skew at 0.496 ns. On that layout
+sign-off's power check read 67.73 mW, and size, bench, placement, antenna,
+grid, coverage, electrical, parasitics, corners, slack (42 of 42), macros,
+clocks, exceptions, constrained, sdc, routing, lvs, structure, crossings
+and equiv passed all their items except the stale pending rows of
+9ccf338 that the clone carried. The strict antenna deck marked no gate on
+its GDS. The rest of its sign-off, stepping B and the --release runs were
+not finished (runs/power_1_1.rst section 8). signoff/pending lists what
 is open.
 
 Release 1.0 is commit fb63a46. One `make signoff` from a fresh clone of it,
