@@ -1,18 +1,18 @@
 name,figure,value
 ulmod,bench_cycles_per_sample,3.5
-ulmod,cell_area_um2,1.24473e+06
+ulmod,cell_area_um2,1.19585e+06
 ulmod,core_area_um2,3.47918e+06
 ulmod,die_area_um2,3.56813e+06
-ulmod,excepted_endpoints,208
+ulmod,excepted_endpoints,210
 ulmod,exceptions,26
-ulmod,hold_slack_ns,0.044156
+ulmod,hold_slack_ns,0.043374
 ulmod,max_delays_ns,49.3
 ulmod,period_ns,9.3
-ulmod,power_mw,93.5162
-ulmod,setup_slack_ns,0.186916
-ulmod,synth_cells,73743
-ulmod,timed_endpoints,37205
-ulmod,wire_length_um,4.0397e+06
+ulmod,power_mw,67.7323
+ulmod,setup_slack_ns,0.012426
+ulmod,synth_cells,63074
+ulmod,timed_endpoints,40990
+ulmod,wire_length_um,3.89282e+06
 ulmod_b,bench_cycles_per_sample,3.5
 ulmod_b,cell_area_um2,1.24473e+06
 ulmod_b,core_area_um2,3.47918e+06
