@@ -312,24 +312,26 @@ VSS drop               1.55 mV (0.13%) at (1371.4, 971.5), in channel A
 =====================  ====================================================
 
 The workload power by unit is given in the following table, from
-sign-off's power check on the release 1.0 layout (fb63a46) and on the
-layout of 9ccf338, with its register clock gates and 3 clock pins
-connected by hand (runs/power_1_1.rst). The goal from release 1.1 is
-70.0 mW.
+sign-off's power check on the release 1.0 layout (fb63a46), on the layout
+of 9ccf338 with 3 clock pins connected by hand, and on the layout of
+2cf873d (runs/power_1_1.rst). The goal from release 1.1 is 70.0 mW. The
+clock tree row is the tree above the leaves and the unit gates' trees,
+which no unit owns. On the layout of 2cf873d sign-off's static drop read
+0.925 mV (0.077%).
 
-=====================  ===========  ===========
-Unit                   fb63a46      9ccf338
-=====================  ===========  ===========
-u_ifft                 15.25 mW     14.96 mW
-u_precoder             11.36 mW     8.46 mW
-u_txout                8.08 mW      5.80 mW
-u_sched                5.82 mW      1.68 mW
-u_mapper               4.89 mW      2.72 mW
-SRAM wrappers          16.04 mW     16.01 mW
-Top level              2.77 mW      2.99 mW
-Clock tree             29.31 mW     18.20 mW
-Total                  93.52 mW     70.81 mW
-=====================  ===========  ===========
+=====================  ===========  ===========  ===========
+Unit                   fb63a46      9ccf338      2cf873d
+=====================  ===========  ===========  ===========
+u_ifft                 15.25 mW     14.96 mW     14.98 mW
+u_precoder             11.36 mW     8.46 mW      8.50 mW
+u_txout                8.08 mW      5.80 mW      5.81 mW
+u_sched                5.82 mW      1.68 mW      1.76 mW
+u_mapper               4.89 mW      2.72 mW      2.76 mW
+SRAM wrappers          16.04 mW     16.01 mW     16.01 mW
+Top level              2.77 mW      2.99 mW      3.04 mW
+Clock tree             29.31 mW     18.20 mW     14.87 mW
+Total                  93.52 mW     70.81 mW     67.73 mW
+=====================  ===========  ===========  ===========
 
 5.3 TopMetal2
 -------------
