@@ -135,7 +135,15 @@ foreach sdc $sdc_files {
 
 set spef [setting CLOCK_SPEF_[string toupper $corner] ""]
 if {$spef ne ""} {
+  # The SPEF's divider is |, and flat names such as u_ifft/clknet_... hold
+  # a /. Read with the default divider, those nets found no parasitics and
+  # their registers read early.
+  if {[catch {exec grep -m1 {^\*DIVIDER} $spef} line]} {
+    fail "no *DIVIDER in $spef"
+  }
+  sta::set_path_divider [lindex $line 1]
   read_spef $spef
+  sta::set_path_divider /
   set parasitics "from $spef"
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
