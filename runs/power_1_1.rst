@@ -356,6 +356,30 @@ results below, as far as it had run when this was written.
 The strict antenna deck ran for 19 minutes on the final GDS and marked no
 gate.
 
+The run's first sign-off ended SIGNOFF FAIL with 19 checks passed, and
+every failed item was a pending row of 9ccf338 under which nothing failed
+(gatesim, equiv, rtl, structure, crossings, power, ir, clocks, constrained
+and goals, whose power_mw item passed at 67.732 of at most 70). ir read
+0.925 mV (0.077%), drc and mutants passed, and ``--record`` wrote its
+figures to runs/signoff.csv (c39a31b). The project's checks on the same
+layout gave the following results.
+
+==================  =================================================================
+Check               Result
+==================  =================================================================
+xprop               PASS, no control output unknown after reset
+Scan shift          PASS, 16 chains (14 of 523, 1 of 519, 1 of 58 flops)
+Clock tree          PASS after ec30026: clk_core 2.109 to 2.630 ns (skew 0.521 ns),
+                    clk_sample 1.214 to 1.417 ns (0.203 ns), slow corner, func mode
+Spare cells         PASS, 315 groups, 3.26%, farthest site 52.7 um
+TopMetal2           PASS, no shape and no TM2.bR pair
+==================  =================================================================
+
+The clock check first failed at 0.649 ns. It read sign-off's SPEF without
+its divider (|), so the unit gates' tree nets, whose flat names hold a /,
+took no parasitics and the IFFT's registers read 0.13 ns early; ec30026
+reads the SPEF with its own divider and fails on one without.
+
 9. Not checked
 ==============
 

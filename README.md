@@ -37,7 +37,7 @@ The targets of the specification are given with the figures of release
 | Outline | fixed at RTL freeze | 2313.60 x 1542.24 um, 3.568 mm2 | sign-off goals |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | sign-off mutants |
 | Coverage | 90% lines and branches | 95.6% lines, 92.1% branches | sign-off coverage |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | clk_core 2.515 ns max, skew 0.398 ns with the SRAM clock pins; clk_sample 1.385 ns, 0.089 ns | project clock check, slow corner |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | clk_core 2.515 ns max, skew 0.398 ns with the SRAM clock pins; clk_sample 1.385 ns, 0.089 ns; on the layout of 2cf873d clk_core 2.630 ns, 0.521 ns and clk_sample 1.417 ns, 0.203 ns | project clock check, slow corner |
 | Spare cells | 3% of cell area, 60 um reach | 3.33%, 51.1 um, every spare flop on a shared leaf | project spare check |
 | Workload power | 70.0 mW at most (from release 1.1) | 93.52 mW in release 1.0; 67.73 mW on the layout of 2cf873d, whose whole sign-off is not finished | sign-off power; runs/power_1_1.rst section 8 |
 | Static IR drop | 3% per rail | 0.113% (1.35 mV) at 93.52 mW | sign-off ir |
@@ -73,10 +73,12 @@ sign-off's power check read 67.73 mW, and size, bench, placement, antenna,
 grid, coverage, electrical, parasitics, corners, slack (42 of 42), macros,
 clocks, exceptions, constrained, sdc, routing, lvs, structure, crossings
 and equiv passed all their items except the stale pending rows of
-9ccf338 that the clone carried. The strict antenna deck marked no gate on
-its GDS. The rest of its sign-off, stepping B and the --release runs were
-not finished (runs/power_1_1.rst section 8). signoff/pending lists what
-is open.
+9ccf338 that the clone carried, as did gatesim, ir (0.925 mV), rtl, drc,
+mutants and goals. The project's checks passed on it once the clock check
+read sign-off's SPEF with its divider (ec30026), and the strict antenna
+deck marked no gate on its GDS. Stepping B of this layout and the
+--release runs were not finished (runs/power_1_1.rst section 8).
+signoff/pending lists what is open.
 
 Release 1.0 is commit fb63a46. One `make signoff` from a fresh clone of it,
 in a folder of another name and depth than the working checkout and with
