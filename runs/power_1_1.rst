@@ -375,10 +375,23 @@ Spare cells         PASS, 315 groups, 3.26%, farthest site 52.7 um
 TopMetal2           PASS, no shape and no TM2.bR pair
 ==================  =================================================================
 
+With signoff/pending of c39a31b, which holds no row for stepping A,
+``signoff run signoff/ulmod.toml`` on the same layout and build gave
+SIGNOFF PASS for ulmod: 30 checks passed (record 16 of 16 against
+runs/signoff.csv), with lock, frozen, levels and faults not applicable.
+
 The clock check first failed at 0.649 ns. It read sign-off's SPEF without
 its divider (|), so the unit gates' tree nets, whose flat names hold a /,
 took no parasitics and the IFFT's registers read 0.13 ns early; ec30026
 reads the SPEF with its own divider and fails on one without.
+
+Stepping B was first patched from the database of an earlier ECO of the
+same run, since its make rule takes stepping A's database as an order-only
+input; that build was discarded. Built again on the final database, its
+ECO took spare groups 35 to 70 um from the detectors, and its route was
+still in the first round, with 5 violations against held wiring, when this
+was written. Its sign-off, the GDS XOR and the --release runs of both
+revisions were not run.
 
 9. Not checked
 ==============

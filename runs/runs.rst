@@ -211,11 +211,11 @@ run that decided something is in this folder.
      - power_1_1.rst section 7; tree estimate 66.01 mW against 69.25 with sg13g2_buf_8 trees
    * - gates_2cf873d
      - fd45170 (make signoff from a fresh clone in another folder), advanced to 2fa8de4 before the tree and to 2cf873d before the ECO
-     - GDS of stepping A; sign-off started
-     - +0.012 (flow, ECO round 3)
-     - 0 (flow)
-     - +0.043 fast (flow)
+     - GDS and sign-off of stepping A (SIGNOFF PASS, 30 checks, with stepping A's pending rows removed), project checks, strict antenna deck; stepping B not finished
+     - +0.012 (sign-off)
+     - 0 (sign-off)
+     - +0.043 fast (sign-off)
      - 0
      - 0 router violations
      - 1.196 final
-     - power_1_1.rst section 8; tree estimate 66.18 mW; clk_core skew 0.496 ns (flow)
+     - power_1_1.rst section 8; 67.73 mW; clk_core skew 0.521 ns (project clock check)

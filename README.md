@@ -39,7 +39,7 @@ The targets of the specification are given with the figures of release
 | Coverage | 90% lines and branches | 95.6% lines, 92.1% branches | sign-off coverage |
 | Insertion delay, skew | 2.7 ns, 0.6 ns | clk_core 2.515 ns max, skew 0.398 ns with the SRAM clock pins; clk_sample 1.385 ns, 0.089 ns; on the layout of 2cf873d clk_core 2.630 ns, 0.521 ns and clk_sample 1.417 ns, 0.203 ns | project clock check, slow corner |
 | Spare cells | 3% of cell area, 60 um reach | 3.33%, 51.1 um, every spare flop on a shared leaf | project spare check |
-| Workload power | 70.0 mW at most (from release 1.1) | 93.52 mW in release 1.0; 67.73 mW on the layout of 2cf873d, whose whole sign-off is not finished | sign-off power; runs/power_1_1.rst section 8 |
+| Workload power | 70.0 mW at most (from release 1.1) | 93.52 mW in release 1.0; 67.73 mW on the layout of 2cf873d (stepping A signed off, stepping B not) | sign-off power; runs/power_1_1.rst section 8 |
 | Static IR drop | 3% per rail | 0.113% (1.35 mV) at 93.52 mW | sign-off ir |
 | Routing, DRC and LVS | clean | clean | sign-off routing, drc, lvs |
 | RTL equivalence | every register shown equal | 7 of 7 items; 89 of 24,284 compare points by 20,000 random cycles | sign-off rtl |
@@ -50,7 +50,8 @@ The targets of the specification are given with the figures of release
 ## Status
 
 Release 1.1 (workload power at most 70.0 mW, every other target held) is
-not reached. Synthesis gives every set of at least 4 registers with a load
+not reached: stepping A of 2cf873d is signed off at 67.73 mW, stepping B
+of it is not. Synthesis gives every set of at least 4 registers with a load
 enable its own clock gate (156 gates on 4,900 registers), and the tree
 stage copies the gates, builds them into the clock tree on a branch of
 their own, splits copies whose clock slew is over its estimate's limit,
@@ -76,7 +77,9 @@ and equiv passed all their items except the stale pending rows of
 9ccf338 that the clone carried, as did gatesim, ir (0.925 mV), rtl, drc,
 mutants and goals. The project's checks passed on it once the clock check
 read sign-off's SPEF with its divider (ec30026), and the strict antenna
-deck marked no gate on its GDS. Stepping B of this layout and the
+deck marked no gate on its GDS. With the pending rows of stepping A
+removed (c39a31b), sign-off of the same layout gave SIGNOFF PASS for ulmod,
+30 checks passed, record 16 of 16. Stepping B of this layout and the
 --release runs were not finished (runs/power_1_1.rst section 8).
 signoff/pending lists what is open.
 
