@@ -43,16 +43,23 @@ $(STEPB_BUILD)/eco_patched.odb: $(STEPB_DIR)/eco_b.tcl $(STEPB_DIR)/common.tcl $
 $(STEPB_BUILD)/eco_patched.def $(STEPB_BUILD)/eco_touched.txt: $(STEPB_BUILD)/eco_patched.odb
 
 # Touched nets routed with every other net held as special wiring. Held
-# nets in a violation are routed too, in up to three rounds, and
+# nets in a violation are routed too, in up to four rounds, and
 # eco_routed.txt lists every net that the route gave new wiring.
-STEPB_ROUTE_ROUNDS ?= 3
-$(STEPB_BUILD)/eco_routed.def: $(STEPB_BUILD)/eco_patched.def $(STEPB_BUILD)/eco_touched.txt $(STEPB_DIR)/eco_b_route.tcl
+# A round stops after 16 router iterations: a violation against held wiring
+# cannot be mended inside a round, only by freeing that wiring in the next.
+# On the layout of 2cf873d the first round reached 6 violations at
+# iteration 7 and still held 5 at iteration 62, after 50 minutes, most of
+# them in stubborn-tile passes of 1.5 to 11 minutes each.
+STEPB_ROUTE_ROUNDS ?= 4
+STEPB_ROUTE_END_ITERATION ?= 16
+$(STEPB_BUILD)/eco_routed.def: $(STEPB_BUILD)/eco_patched.def $(STEPB_BUILD)/eco_touched.txt $(STEPB_DIR)/eco_b_route.tcl \
+                                $(STEPB_DIR)/stepping_b.mk
 	rm -f $@.part
 	cp $(STEPB_BUILD)/eco_touched.txt $(STEPB_BUILD)/eco_routed.txt.part
 	cd $(ULMOD_ROOT) && for round in $$(seq $(STEPB_ROUTE_ROUNDS)); do \
 	  FLOW_BUILD=$(STEPB_BUILD) STAGE_NAME=eco_b_route STAGE_INPUT=$< \
 	  ECO_LEFS="$(STREAM_LEFS)" ECO_TOUCHED=$(STEPB_BUILD)/eco_routed.txt.part STAGE_OUTPUT=$@.part \
-	  $(STEPB_RUN) $(STEPB_DIR)/eco_b_route.tcl > $(STEPB_BUILD)/logs/eco_b_route.log 2>&1 \
+	  ROUTE_END_ITERATION=$(STEPB_ROUTE_END_ITERATION) $(STEPB_RUN) $(STEPB_DIR)/eco_b_route.tcl > $(STEPB_BUILD)/logs/eco_b_route.log 2>&1 \
 	  || { tail -n 30 $(STEPB_BUILD)/logs/eco_b_route.log; exit 1; }; \
 	  cp $(STEPB_BUILD)/logs/eco_b_route.log $(STEPB_BUILD)/logs/eco_b_route_$$round.log; \
 	  if [ -f $@.part ]; then break; fi; \
