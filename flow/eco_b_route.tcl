@@ -146,9 +146,18 @@ if {$violation_count} {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
     foreach source [split [string trim $sources]] {
       if {![regexp {^net:(.+)$} $source -> name]} continue
-      set name [string map {\\ {}} $name]
+      # The report writes a name as the database holds it, with escaped
+      # brackets (pre_wr_data\[48\]); 58437ab dropped the escapes, so that
+      # no bus bit was ever freed
       set net [$block findNet $name]
-      if {$net eq "NULL" || [dict exists $touched $name] || [lsearch -exact $freed $name] >= 0} continue
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco_b_route: marker names net $name, which is not in the design"
+      }
+      set name [$net getName]
+      if {[dict exists $touched $name] || [lsearch -exact $freed $name] >= 0} continue
       if {[$net getSigType] ne "SIGNAL" || [is_clock_net $net]} continue
       lappend freed $name
     }
