@@ -26,6 +26,15 @@ figure antenna_nets [check_antennas]
 drt::check_drc -output_file [stage_file drc.rpt]
 figure router_violations [violation_count [stage_file drc.rpt]]
 
+# Stepping A's own markers stay (22 on its clock trunks in release 1.0, where
+# sign-off's drc passes); a marker that names a net the ECO routed fails
+source [file join $::env(FLOW_DIR) eco_markers.tcl]
+set eco_markers [eco_router_markers $block [stage_file drc.rpt] $::env(ECO_ROUTED)]
+figure eco_router_violations [llength $eco_markers]
+if {[llength $eco_markers]} {
+  error "eco_b_finish: [llength $eco_markers] router markers on nets that the ECO routed: [join $eco_markers {; }]"
+}
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------

@@ -127,9 +127,16 @@ figure antenna_nets [check_antennas]
 # A violation against held wiring stays, since the router cannot move that
 # wiring (on the layout of 9ccf338 a touched net shorted to a held signal
 # net and to VDD on Metal2). The held signal nets of every marker join the
-# touched nets, and the make rule routes again from the patched DEF; the
-# database is written only once no violation is left.
-# A clock net stays held: rerouting it would move stepping B's clock arrival
+# touched nets, and the make rule routes again from the patched DEF.
+# A clock net stays held: rerouting it would move stepping B's clock arrival.
+# Held wiring is one special rectangle for each segment. On the layout of
+# 2cf873d the router marked Metal2 spacing, through two rounds, between a
+# touched net's pin access on the same track as stepping A's wire (0.28 um
+# from a gate copy's leaf net) and that held clock net, which stepping A's
+# route had not marked; why was not traced. Once no marker names a held
+# signal net and each remaining one names only touched nets and held clock
+# nets, the database is written, and eco_b_finish.tcl judges the joined
+# wiring: it fails on any router marker that names a routed net.
 proc is_clock_net {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] in {CLK A_CLK GCLK}} {
@@ -141,11 +148,19 @@ proc is_clock_net {net} {
 
 if {$violation_count} {
   set freed {}
+  set clock_markers 0
+  set other_markers 0
   set channel [open $violations]
   foreach line [split [read $channel] "\n"] {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    set held_signal 0
+    set held_clock 0
+    set held_other 0
     foreach source [split [string trim $sources]] {
-      if {![regexp {^net:(.+)$} $source -> name]} continue
+      if {![regexp {^net:(.+)$} $source -> name]} {
+        incr held_other
+        continue
+      }
       # The report writes a name as the database holds it, with escaped
       # brackets (pre_wr_data\[48\]); 58437ab dropped the escapes, so that
       # no bus bit was ever freed
@@ -157,23 +172,42 @@ if {$violation_count} {
         error "eco_b_route: marker names net $name, which is not in the design"
       }
       set name [$net getName]
-      if {[dict exists $touched $name] || [lsearch -exact $freed $name] >= 0} continue
-      if {[$net getSigType] ne "SIGNAL" || [is_clock_net $net]} continue
-      lappend freed $name
+      if {[dict exists $touched $name]} continue
+      if {[$net getSigType] ne "SIGNAL"} {
+        incr held_other
+      } elseif {[is_clock_net $net]} {
+        incr held_clock
+      } else {
+        incr held_signal
+        if {[lsearch -exact $freed $name] < 0} {
+          lappend freed $name
+        }
+      }
+    }
+    if {!$held_signal} {
+      if {$held_clock && !$held_other} {
+        incr clock_markers
+      } else {
+        incr other_markers
+      }
     }
   }
   close $channel
-  if {![llength $freed]} {
-    error "eco_b_route: $violation_count violations and no held signal net in them"
+  figure held_clock_markers $clock_markers
+  if {[llength $freed]} {
+    set channel [open $::env(ECO_TOUCHED) a]
+    foreach name $freed {
+      puts $channel $name
+    }
+    close $channel
+    write_figures
+    puts "eco_b_route: $violation_count violations, [llength $freed] held nets to route as well: $freed"
+    exit 0
   }
-  set channel [open $::env(ECO_TOUCHED) a]
-  foreach name $freed {
-    puts $channel $name
+  if {$other_markers} {
+    error "eco_b_route: $other_markers of $violation_count violations name no held signal net and more than touched and clock nets"
   }
-  close $channel
-  write_figures
-  puts "eco_b_route: $violation_count violations, [llength $freed] held nets to route as well: $freed"
-  exit 0
+  puts "eco_b_route: $clock_markers violations against held clock wiring only, left to the check of the joined wiring"
 }
 
 set routed 0

@@ -77,9 +77,10 @@ $(STEPB_BUILD)/eco_spliced.def: $(STEPB_BUILD)/eco_patched.def $(STEPB_BUILD)/ec
 	mv -f $@.part $@
 
 # Database, checks, netlists and parasitics of stepping B
-$(STEPB_BUILD)/ulmod.odb: $(STEPB_BUILD)/eco_spliced.def $(STEPB_DIR)/eco_b_finish.tcl
+$(STEPB_BUILD)/ulmod.odb: $(STEPB_BUILD)/eco_spliced.def $(STEPB_DIR)/eco_b_finish.tcl $(STEPB_DIR)/eco_markers.tcl \
+                          $(STEPB_BUILD)/eco_routed.def
 	cd $(ULMOD_ROOT) && FLOW_BUILD=$(STEPB_BUILD) STAGE_NAME=eco_b_finish STAGE_INPUT=$< \
-	  ECO_LEFS="$(STREAM_LEFS)" STAGE_OUTPUT=$@.part $(STEPB_RUN) $(STEPB_DIR)/eco_b_finish.tcl \
+	  ECO_LEFS="$(STREAM_LEFS)" ECO_ROUTED=$(STEPB_BUILD)/eco_routed.txt STAGE_OUTPUT=$@.part $(STEPB_RUN) $(STEPB_DIR)/eco_b_finish.tcl \
 	  > $(STEPB_BUILD)/logs/eco_b_finish.log 2>&1 \
 	  || { tail -n 30 $(STEPB_BUILD)/logs/eco_b_finish.log; exit 1; }
 	mv -f $@.part $@
