@@ -173,10 +173,10 @@ if {$violation_count} {
       }
       set name [$net getName]
       if {[dict exists $touched $name]} continue
-      if {[$net getSigType] ne "SIGNAL"} {
-        incr held_other
-      } elseif {[is_clock_net $net]} {
+      if {[$net getSigType] eq "CLOCK" || ([$net getSigType] eq "SIGNAL" && [is_clock_net $net])} {
         incr held_clock
+      } elseif {[$net getSigType] ne "SIGNAL"} {
+        incr held_other
       } else {
         incr held_signal
         if {[lsearch -exact $freed $name] < 0} {
