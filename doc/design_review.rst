@@ -657,3 +657,65 @@ listed in the following table.
        copy whose first register is clocked over 0.50 ns before the latest
        on the extraction (650570b).
      - The project's clock check on the routed layout.
+
+7. Findings of the release 1.1 runs
+===================================
+
+Stepping B of the layout of 2cf873d did not build at first. The findings
+of that build and of its rebuild in the same folder are listed in the
+following table. Each was found by a run, not by a reviewer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C39
+     - Stepping B was patched from the database of an earlier ECO round
+       of the same run: its make rule takes stepping A's database as an
+       order-only input, so a stepping B built before a new stepping A
+       survives it.
+     - medium
+     - None in the rule. That build was discarded, and a release run
+       starts from an empty build folder.
+     - The release run from an empty cache folder (runs/power_1_1.rst
+       section 10).
+   * - C40
+     - Each ECO route round ran 64 router iterations, though a marker
+       against held wiring cannot be mended inside a round: on the layout
+       of 2cf873d the first round stood at 5 or 6 markers from iteration
+       7 to 62, 50 minutes in all.
+     - low
+     - A round stops after 16 iterations, and up to four rounds run
+       (cba88e2).
+     - The rounds of stepping B's route in the release run.
+   * - C41
+     - No held bus bit was ever freed: the router's report writes a name
+       with escaped brackets, which the script removed, so the net was not
+       found and its marker was skipped (pre_wr_data[48] and
+       u_writer.zero_q[55] on the layout of 2cf873d).
+     - high
+     - The name is looked up as the report gives it, and a marker that
+       names no net of the design stops the stage (83bca4f).
+     - The second round of stepping B's route on the layout of 2cf873d,
+       which freed both and ended with one marker.
+   * - C42
+     - A marker between a touched net and a held clock net cannot be
+       cleared by freeing a net. On the layout of 2cf873d one Metal2
+       spacing marker stayed between u_precoder/net24540's pin access, on
+       the track of stepping A's own wire, and the gate copy leaf net
+       u_precoder/_15875__copy16, which stepping A's route had not marked;
+       the stage stopped. Why the held wiring is marked was not traced.
+     - medium
+     - Such markers, naming only touched nets and held clock nets, let
+       the route write its DEF, and the finish stage fails on any router
+       marker of the joined layout that names a net the ECO routed
+       (bd34f10, 6506ac6).
+     - The finish stage's figure eco_router_violations (0 of 20 markers
+       there on the rebuild), which on release 1.0's stepping B found 8
+       markers once a clock trunk was added to the routed list; stepping
+       B's sign-off drc and routing checks.
