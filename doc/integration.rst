@@ -103,25 +103,29 @@ scan shift  25 MHz            40.0          1.2          0.05        sg13g2_buf_
 ----------------------------
 
 The insertion delay from each clock pin to the register and SRAM clock pins
-of the layout of e3d2404, on sign-off's parasitics in functional mode, is
+of the release 1.1 layout, on sign-off's parasitics in functional mode, is
 given in the following table. The slow corner is 1.08 V and 125 C, the fast
 corner 1.32 V and -40 C. The figures are those of
 scripts/clock_tree_check.tcl (``make check-clock-tree``). It prints and
 judges only the first corner of ``CLOCK_CORNERS``, so the fast rows come
-from the same script with that variable set to ``fast``.
+from the same script with that variable set to ``fast``. Release 1.0's
+layout read clk_core at 2.117 to 2.515 ns (0.398 ns) and clk_sample at
+1.296 to 1.385 ns at the slow corner (runs/release_1_0.rst).
 
 ==========  ======  =====  ==========  ==========  ==========  ==========
 Clock       Corner  Sinks  Min (ns)    Max (ns)    Mean (ns)   Skew (ns)
 ==========  ======  =====  ==========  ==========  ==========  ==========
-clk_core    slow    7881   1.936       2.338       2.073       0.402
-clk_core    fast    7881   0.846       1.039       0.915       0.193
-clk_sample  slow    65     1.185       1.273       1.210       0.088
-clk_sample  fast    65     0.521       0.570       0.538       0.049
+clk_core    slow    7857   2.109       2.630       2.358       0.521
+clk_core    fast    7857   0.899       1.093       0.984       0.194
+clk_sample  slow    65     1.214       1.417       1.253       0.203
+clk_sample  fast    65     0.516       0.609       0.534       0.093
 ==========  ======  =====  ==========  ==========  ==========  ==========
 
-The sinks include the seven SRAM clock pins, which are clocked early on
-purpose (section 2.3). Over the registers alone, the flow's final stage
-reads a clk_core skew of 0.271 ns at the slow corner.
+The sinks include the seven SRAM clock pins. From release 1.1 most
+registers are clocked through a register clock gate (section 2.3), and the
+tree stage holds the register arrivals in a window whose latest edge is
+2.65 ns at the slow corner on the flow's estimate, leaving 0.05 ns of the
+2.7 ns limit.
 
 2.2 Matching the neighbours
 ---------------------------
@@ -129,15 +133,16 @@ reads a clk_core skew of 0.271 ns at the slow corner.
 The bit-processing and front-end neighbours share both clocks and are built
 to an insertion delay of 2.7 ns. The block is held to at most 2.7 ns and a
 skew within 0.6 ns at the slow corner, so the chip can deliver each clock to
-the block's pin at the same time as to the neighbours' pins. The layout of
-e3d2404 meets both limits at both corners.
+the block's pin at the same time as to the neighbours' pins. The release 1.1
+layout meets both limits at both corners.
 
 The port budgets of section 3 are counted from the clock arrival at a
 register near the mean of the block's registers, not from the clock pin.
 A neighbour register that is clocked later than that mean launches its data
 later by the difference, which therefore counts against the neighbour's part
-of the budget. At the slow corner a neighbour at 2.7 ns is 0.63 ns later
-than the block's clk_core mean of section 2.1.
+of the budget. At the slow corner a neighbour at 2.7 ns is 0.34 ns later
+than the block's clk_core mean of section 2.1 (0.63 ns on the layout of
+e3d2404).
 
 2.3 Clocks inside the block
 ---------------------------
@@ -147,11 +152,20 @@ output of a clock gate (sg13g2_slgcp_1) on clk_core. The gates are opened by
 the ``active`` bit of their stage's descriptor, during a core reset and in
 a flush cycle, and their test enable is ``scan_en``. No generated clock is
 declared for them, since the gated clocks are propagated through the gates.
-The tree aims the SRAM clock pins 0.10 ns ahead of the mean register
-arrival. In the layout of e3d2404 the flow's final stage reports leads of
-0.125 to 0.153 ns for the three IFFT buffers, and lags of 0.033 to
-0.091 ns for the precoder buffers and u_twiddle. The
-only crossings between the clocks are inside the output FIFO and the reset
+
+From release 1.1 every set of at least 4 registers that share a load
+enable is clocked through a register clock gate (sg13g2_slgcp_1) of its
+own: 156 gates on 4,900 registers, copied into 1,868 gates of at most 8
+registers each in the release 1.1 layout. Each gate's test enable is
+``scan_en``, so every register is clocked in scan shift. The gates of the
+precoder's and the IFFT's registers take their unit's enable as well and
+are clocked from clk_core, so that no gate is behind another. Each gate's
+enable is timed as a clock-gating check in every mode. The spare flops run
+on leaves that no register gate drives. Section 10 of the specification
+gives the plan and the tree's build. The tree aims the SRAM clock pins
+ahead of the mean register arrival, and sign-off's slack covers their
+paths; their arrivals are not held to the register window (design review
+C38). The only crossings between the clocks are inside the output FIFO and the reset
 observers. All of these are internal and set no requirement on the chip.
 
 3. Port budgets
@@ -313,14 +327,16 @@ VSS drop               1.55 mV (0.13%) at (1371.4, 971.5), in channel A
 
 The workload power by unit is given in the following table, from
 sign-off's power check on the release 1.0 layout (fb63a46), on the layout
-of 9ccf338 with 3 clock pins connected by hand, and on the layout of
-2cf873d (runs/power_1_1.rst). The goal from release 1.1 is 70.0 mW. The
-clock tree row is the tree above the leaves and the unit gates' trees,
-which no unit owns. On the layout of 2cf873d sign-off's static drop read
-0.925 mV (0.077%).
+of 9ccf338 with 3 clock pins connected by hand, and on the release 1.1
+layout (runs/power_1_1.rst section 10; its per-instance table is the same
+as that of the run of 2cf873d, byte for byte). The goal from release 1.1
+is 70.0 mW. The clock tree row is the tree above the leaves and the unit
+gates' trees, which no unit owns. On the release 1.1 layout sign-off's
+static drop read 0.925 mV (0.077%). Stepping B, with its own workload run
+(``make stepping-b-power``), read 67.64 mW and the same drop.
 
 =====================  ===========  ===========  ===========
-Unit                   fb63a46      9ccf338      2cf873d
+Unit                   fb63a46      9ccf338      Release 1.1
 =====================  ===========  ===========  ===========
 u_ifft                 15.25 mW     14.96 mW     14.98 mW
 u_precoder             11.36 mW     8.46 mW      8.50 mW
@@ -352,20 +368,22 @@ synchronizer. The flops are stitched by placement into 16 chains, each
 within one clock and at most 800 flops long. Chains 0 to 14 are on clk_core,
 including the registers behind the two clock gates and the spare flops.
 Chain 15 is on clk_sample. The tester drives both clock pins at the shift
-rate of 25 MHz and in phase. The chains of the layout of e3d2404, as
+rate of 25 MHz and in phase. The chains of the release 1.1 layout, as
 scripts/scan_shift_check shifts them in the final database, are given in
-the following table.
+the following table. The registers behind a register clock gate are
+clocked in shift, since each gate's test enable is ``scan_en``.
 
 =============  ==========  ======  =========================================
 Chains         Clock       Flops   Remark
 =============  ==========  ======  =========================================
-0 to 13        clk_core    525     each
-14             clk_core    515
+0 to 13        clk_core    523     each
+14             clk_core    519
 15             clk_sample  58
-all            both        7,923   7,584 working and 339 spare flops
+all            both        7,899   7,584 working and 315 spare flops
 =============  ==========  ======  =========================================
 
-A load or unload of the longest chain takes 525 shift cycles (21.0 us).
+A load or unload of the longest chain takes 523 shift cycles (20.9 us).
+Release 1.0 had 339 spare flops and chains of up to 525 flops.
 The 16 synchronizer first stages are not on any chain.
 
 The test-control pins and the state that the tester holds them in are given
@@ -413,20 +431,23 @@ diode     sg13g2_antennanp    free, for an antenna repair on a new net
 ========  ==================  ===================================================
 
 A group covers 119.8 um2. All cells of a group except the flop are marked
-dont_touch, and the flop can be resized by repair. The figures of the layout
-of e3d2404, from scripts/spare_check.tcl (``make check-spare``), are given
-in the following table. The share is taken of the 1,210,332 um2 of
-standard cells.
+dont_touch, and the flop can be resized by repair. The figures of the
+release 1.1 layout and of the layout of e3d2404, from
+scripts/spare_check.tcl (``make check-spare``), are given in the following
+table. The share is taken of the standard-cell area (1,158,122 um2 and
+1,210,332 um2).
 
-====================================  ===================  ===========
-Item                                  Layout of e3d2404    Target
-====================================  ===================  ===========
-Groups                                339
-Spare area                            40,601 um2, 3.35%    at least 3%
-Farthest standard-cell site           51.3 um              60 um
-Spare flops on a leaf of their own    none of 339          none
-Spare flops on a clk_core chain       339 of 339           all
-====================================  ===================  ===========
+====================================  ====================  ===================  ===========
+Item                                  Release 1.1           Layout of e3d2404    Target
+====================================  ====================  ===================  ===========
+Groups                                315                   339
+Spare area                            37,723 um2, 3.26%     40,601 um2, 3.35%    at least 3%
+Farthest standard-cell site           52.7 um               51.3 um              60 um
+Spare flops on clk_core leaves        315 of 315            339 of 339           all
+and chains
+Spare flops on leaves of spare        65 of 315             none of 339
+flops only or of their own
+====================================  ====================  ===================  ===========
 
 A metal-only change uses a group as follows.
 
@@ -464,23 +485,28 @@ Descriptor ``active`` cleared for  one inverter, whose output replaces the     1
 an empty symbol                    tie on ``empty_gate``
 =================================  ==========================================  ======
 
-The groups that flow/eco_b.tcl took on the layout of e3d2404 are given in
-the following table with their distance from the logic that they change.
+The groups that flow/eco_b.tcl took on the release 1.1 layout and on the
+layout of e3d2404 are given in the following table with their distance
+from the logic that they change.
 
-==============================  ==========  ===========
-Logic changed                   Group       Distance
-==============================  ==========  ===========
-Detector low_re                 spare_92    73.4 um
-Detector low_im                 spare_122   41.6 um
-Detector high_re                spare_123   38.9 um
-Detector high_im                spare_91    38.9 um
-``empty_gate`` in u_sched       spare_125   29.1 um
-==============================  ==========  ===========
+==============================  ======================  ======================
+Logic changed                   Release 1.1             Layout of e3d2404
+==============================  ======================  ======================
+Detector low_re                 spare_116, 35.0 um      spare_92, 73.4 um
+Detector low_im                 spare_57, 69.7 um       spare_122, 41.6 um
+Detector high_re                spare_117, 56.6 um      spare_123, 38.9 um
+Detector high_im                spare_86, 40.1 um       spare_91, 38.9 um
+``empty_gate`` in u_sched       spare_118, 57.9 um      spare_125, 29.1 um
+==============================  ======================  ======================
 
-Of the 339 groups, 233 had another net's wire over an output, and 23 of
-those lay under a clock or supply wire and were left out. Four of the five
-groups taken were covered, so six covering nets were routed again. The
-change touches 40 nets, and every other net keeps its stepping A wiring.
+In release 1.1, of the 315 groups, 194 had another net's wire over an
+output, and 31 of those lay under a clock or supply wire and were left
+out. Three of the five groups taken were covered, so five covering nets
+were routed again. The change touches 39 nets; the route freed 5 more held
+signal nets that router markers named (design review
+C41 and C42), and every other net keeps its stepping A wiring. On the
+layout of e3d2404, 233 of 339 groups were covered, 23 left out, and the
+change touched 40 nets.
 
 The change is built and checked by the following steps.
 
@@ -493,10 +519,15 @@ The change is built and checked by the following steps.
    of stepping A, as the reference for equivalence.
 4. ``make stepping-b`` runs flow/eco_b.tcl on build/ulmod/final/ulmod.odb.
    It rewires the five groups, routes the touched nets, and stops if any
-   cell changed or a clock or supply net was reached.
+   cell changed or a clock or supply net was reached. The route holds
+   every other net's wiring; a held signal net that a router marker names
+   is freed and routed too, in up to four rounds of 16 router iterations,
+   and clock nets are never freed (flow/eco_b_route.tcl).
    flow/eco_b_splice.py then takes every other net's wiring from stepping
    A's DEF, flow/eco_b_finish.tcl writes the database, netlists and
-   parasitics, and KLayout streams the GDS, all in build/ulmod_b.
+   parasitics and fails on any router marker of the joined wiring that
+   names a net the ECO routed, and KLayout streams the GDS, all in
+   build/ulmod_b.
 5. ``make stepping-b-xor`` compares the GDS of both steppings with
    scripts/gds_xor.py on every layer below Metal1 and fails on any
    difference.
@@ -518,9 +549,10 @@ clock tree and port budgets of this document apply to both.
 9. Sign-off status
 ==================
 
-Both steppings are signed off as release 1.0, the layout that one ``make
-signoff`` from a fresh clone of fb63a46 built (runs/release_1_0.rst). The
-sign-off results of that run are given in the following table.
+Release 1.1 is the layout that one ``make signoff`` from a fresh clone of
+b8331cd built, the clone advanced to a9229ba before stepping B was built
+(runs/power_1_1.rst section 10). Its sign-off results are given in the
+following table.
 
 =========================  ==============================================
 Run                        Result
@@ -529,25 +561,35 @@ Stepping A, make signoff   SIGNOFF PASS, 29 checks passed
 Stepping A, --release      SIGNOFF PASS, 30 checks passed
 Stepping A, project        reset, scan shift, clock, spare and TopMetal2
 checks                     checks pass
-Stepping B, make signoff   SIGNOFF PASS, 29 checks passed
-Stepping B, --release      SIGNOFF PASS, 30 checks passed
+Stepping B, make signoff   SIGNOFF OPEN, 26 checks passed; power, ir and
+                           goals open (see below)
+Stepping B, --release      SIGNOFF FAIL, 27 checks passed; power, ir and
+                           goals fail as open items
+Stepping B, power and ir   67.64 mW and ir passed, with stepping B's own
+                           workload run (make stepping-b-power)
 GDS XOR below Metal1       0 differences on 10 layers
 =========================  ==============================================
 
-The lock check was not applicable in the release run's folder, and passed
-in the working checkout on the same limit files. Setup, hold, recovery and
-removal are met in both modes at every corner, with a worst setup slack of
-+0.187 ns at the slow corner and a worst hold slack of +0.044 ns at the
-fast corner. The netlist has 73,743 cells, and synthesis gives it byte for
-byte from any checkout and caller (runs/determinism.rst).
+Stepping B's power, ir and power goal are open: the block's limits name
+the workload run of stepping A's bench, test=workload, which stepping B's
+bench calls test=stepping_b_workload, so sign-off cannot run them on
+stepping B under those limits. signoff/pending lists the three items. The
+lock check is not applicable in the release run's folder, which has no
+lock beside it; in the working checkout it passed for both configurations.
+Setup, hold, recovery and removal are met in both modes at every corner,
+with a worst setup slack of +0.012 ns at the slow corner and a worst hold
+slack of +0.043 ns at the fast corner, in both steppings. The netlist has
+63,074 cells.
 
 Slew, capacitance, fanout, routing, antennas, LVS and DRC (the kit's main
 and extra rules) are clean, but sign-off does not check metal density, and
 the SRAMs are black boxes in LVS. The stricter antenna deck, which
-sign-off does not run, marks six gate shapes inside u_twiddle over the
-ratio of 220 that may stand (runs/release_1_0.rst section 6). The static
-drop is well within its limit
-(section 5.2). Equivalence is checked with scan_en at 0, and 89 of the
-24,284 compare points between the RTL and the netlist rest on 20,000
-random cycles rather than a proof. The mutant survivors (17 of all, 93 and
-95 of the controls) are listed in the verification plan.
+sign-off does not run, marks no gate in stepping A's GDS. The static drop
+is well within its limit (section 5.2). Equivalence is checked with
+scan_en at 0, and 83 of the 24,284 compare points between the RTL and the
+netlist rest on 20,000 random cycles rather than a proof. The mutant
+survivors (17 of all, 93 and 95 of the controls) are listed in the
+verification plan.
+
+Release 1.0 (fb63a46) gave SIGNOFF PASS for both steppings, in its own
+run and with --release (runs/release_1_0.rst).

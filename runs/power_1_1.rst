@@ -85,11 +85,46 @@ and the testbench are unchanged.
      - The flow's repairs keep 1.3 ns more setup slack on every path
        through the write data bits that stepping B's detectors change.
      - flow/common.tcl, flow/config.mk
+   * - 5ef4c1e
+     - The floorplan check passes a utilization at the target or under:
+       with the frozen outline the gated netlist fills 48.75% of the core
+       less the macros, where the two-sided 53 +/- 1% failed.
+     - scripts/check_floorplan.tcl
+   * - 53fea61
+     - Gates that the tree builder leaves open are joined again to the
+       nearest leaf, and the stage stops on any open clock pin; gate
+       copies and spare leaves are held to the clock slew limit.
+     - flow/cts.tcl, flow/backend.mk
+   * - 8866bde
+     - The spare check accepts a spare flop alone on a leaf buffer of its
+       own and fails one alone behind any other cell.
+     - scripts/spare_check.tcl
+   * - 2fa8de4
+     - After the arrival window, leaves whose slew sizing cannot mend are
+       split.
+     - flow/cts.tcl
+   * - 650570b, 044b360, 961504d, 7726c8b, 2cf873d
+     - The routed-layout ECO pads clock leaves more than 0.50 ns early on
+       the extraction, delays capture gates clocked before their launch on
+       the worst setup paths, repairs setup by sizing and pin swaps only,
+       and runs up to three rounds, each in a session of its own; two
+       OpenSTA crashes (signal 11) on the way are fixed.
+     - flow/route_eco.tcl, flow/backend.mk
    * - 58437ab, ba26bcd
      - Stepping B's ECO route frees the held signal nets that a router
        marker names and routes again, up to three rounds; clock nets stay
        held.
      - flow/eco_b_route.tcl, flow/stepping_b.mk
+   * - cba88e2, 83bca4f
+     - Each round of stepping B's ECO route stops after 16 router
+       iterations, and up to four rounds run. Held bus bits that a marker
+       names are freed too: the names carry escaped brackets, which
+       58437ab had dropped, so that no bus bit was ever found.
+     - flow/eco_b_route.tcl, flow/stepping_b.mk
+   * - ec30026
+     - The project's clock check reads sign-off's SPEF with the divider
+       that the SPEF names.
+     - scripts/clock_tree_check.tcl
    * - 1ad134d
      - ``make power-tree-estimate``: the workload power of a gated
        database with the activity of an earlier sign-off run.
@@ -387,17 +422,198 @@ reads the SPEF with its own divider and fails on one without.
 
 Stepping B was first patched from the database of an earlier ECO of the
 same run, since its make rule takes stepping A's database as an order-only
-input; that build was discarded. Built again on the final database, its
-ECO took spare groups 35 to 70 um from the detectors, and its route was
-still in the first round, with 5 violations against held wiring, when this
-was written. Its sign-off, the GDS XOR and the --release runs of both
-revisions were not run.
+input; that build was discarded (design review C39). Built again on the
+final database, its ECO took spare groups 35 to 70 um from the detectors,
+and its route was still in its first round after 50 minutes, at 5
+violations against held wiring from iteration 7 on. Each round now stops
+after 16 router iterations (cba88e2, C40). The first round's markers named
+held bus bits, which were never freed, since the report escapes their
+brackets (83bca4f, C41). With both fixed the second round ended with one
+Metal2 spacing marker between a touched net and a gate copy's leaf net,
+which stays held (C42); bd34f10 and 6506ac6 leave such a marker to the
+finish stage, which found no router marker on the 44 routed nets of the
+joined layout (20 elsewhere, which stepping A has). Stepping B's sign-off
+of that build, in the same folder, passed 26 checks, and stopped power and
+ir with an error: the block's limits name the workload run test=workload,
+which stepping B's bench calls test=stepping_b_workload. Section 10 gives
+the release run, which built the same stepping B.
 
 9. Not checked
 ==============
 
-- Sign-off of a layout with every gate on the tree. The 70.81 mW is that of
-  9ccf338's layout with 3 pins connected and not routed.
-- Any stepping B of the flow after 9ccf338.
+- Sign-off of a layout with every gate on the tree before 2cf873d. The
+  70.81 mW is that of 9ccf338's layout with 3 pins connected and not routed.
 - The flow's own power estimate on any gated netlist (section 3).
 - Operand isolation and per-set enable duty; sets are gated by size only.
+- Stepping B's power and drop under the block's limits, which name a run
+  that stepping B's bench does not have (section 10).
+
+10. Release run
+===============
+
+The repository was cloned at b8331cd into
+/var/tmp/r14/x/athlone-ulmod-1.1, a folder of another name and depth than
+the working checkout, with build/ linked to a new, empty cache folder, and
+``make -j2 signoff JOBS=8 SIGNOFF_FLAGS=--record`` was run in it. The
+clone was advanced three times while stepping A was built: to 6506ac6 in
+its detailed route, to a9229ba in its ECO, and to 1041cdc during its
+sign-off. These commits change only stepping B's flow files, the
+stepping-b-power target, the scripts' self-tests and signoff/pending,
+which no stage of stepping A reads; the running make had read the Makefile
+of b8331cd, so ``make stepping-b-power`` was run by hand once stepping B
+was built. Every database of stepping A, from the netlist (ce47e5f3) to
+the final .odb and DEF, is byte for byte that of the run of section 8, and
+KLayout's layout diff finds the two GDS files identical (they differ only
+in their time stamps). The stage figures are given in the following
+table, with minutes from the start.
+
+==========================  =======  =================================================
+Stage                       Minutes  Result
+==========================  =======  =================================================
+Synthesis                   2        63,074 cells (sign-off size), 156 register gates
+Placement                   12       +0.062 ns, 0 trial-route overflow
+Clock tree                  21       +0.244 ns, hold +0.091 ns fast
+Global route                30       0 overflow, -0.444 ns
+Detailed route              65       0 violations, -0.152 ns
+Routed-layout ECO           100      three rounds, +0.012 ns, hold +0.043 ns fast
+Stepping A GDS              104
+Stepping A sign-off         143      SIGNOFF PASS, 29 checks passed
+Stepping B ECO and route    122      5 spare groups 35 to 70 um away; 44 nets routed
+                                     in two rounds
+Stepping B GDS              127
+==========================  =======  =================================================
+
+Stepping A's sign-off gave SIGNOFF PASS for ulmod with 29 checks passed,
+and lock (no lock folder beside the clone), frozen, levels, faults and
+record (its figures were written to runs/signoff.csv, which came out the
+same as the committed one) not applicable. Setup +0.012 ns (slow), hold
++0.043 ns (fast), 67.73 mW, IR drop 0.925 mV (0.077%), 63,074
+synthesized and 78,690 placed cells, 3.89 m of wire. Its per-instance power
+table is byte for byte that of section 8. The power by kind against
+release 1.0 is given in the following table (sign-off's per-instance
+tables, cells sorted by kind as in section 5).
+
+=====================  ===========  ===========  ========
+Kind                   Release 1.0  Release 1.1  Change
+=====================  ===========  ===========  ========
+Flip-flops             35.61        20.51        -15.10
+Clock tree             29.69        15.12        -14.57
+Clock gates            0.01         4.77         +4.76
+Combinational          14.56        13.69        -0.87
+SRAM macros            13.63        13.63        0.00
+Total                  93.52        67.73        -25.79
+=====================  ===========  ===========  ========
+
+The power by unit is given in the following table, the flip-flops' share
+beside it. The clock tree row is the tree above the leaves and the unit
+gates' trees, which no unit owns.
+
+=====================  ===========  ===========  =============  =============
+Unit                   Release 1.0  Release 1.1  Flops, 1.0     Flops, 1.1
+=====================  ===========  ===========  =============  =============
+u_ifft                 15.25        14.98        8.77           8.33
+u_precoder             11.36        8.50         7.24           3.02
+u_txout                8.08         5.81         5.62           2.60
+u_sched                5.82         1.76         5.68           0.83
+u_mapper               4.89         2.76         4.75           2.26
+SRAM wrappers          16.04        16.01        1.92           1.91
+Top level              2.77         3.04         1.63           1.55
+Clock tree             29.31        14.87        0              0
+Total                  93.52        67.73        35.61          20.51
+=====================  ===========  ===========  =============  =============
+
+Stepping B was built beside stepping A's sign-off, in 23 minutes. Its ECO
+took the five spare groups 35.0, 40.1, 56.6, 57.9 and 69.7 um from the
+detectors, with no cell added, removed, moved or resized. The route's first
+round ended with 6 markers and freed 5 held signal nets, two of them bus
+bits (u_prec_buf0/net17141, _1522_, pre_wr_data[48], net25451,
+u_precoder/u_writer.zero_q[55]); the second ended with one marker against
+the held leaf net u_precoder/_15875__copy16, which it left to the finish
+stage. The finish stage's router check found 20 markers on the joined
+layout, none on the 44 routed nets; the same check on stepping A's final
+DEF finds the same 20, at the same places. Its extraction read setup
++0.012 ns and hold +0.043 ns (fast). Every stepping B file of the build is
+byte for byte that of the rebuild of section 8.
+
+Stepping B's sign-off gave SIGNOFF OPEN for ulmod_b: 26 checks passed,
+frozen 11 of 11 and goals 7 of 8 among them, and power, ir and the goal
+power_mw open on the rows of signoff/pending. The power and ir checks
+stopped with "power.workload is plusargs, or one of the bench's runs",
+since the block's limits name stepping A's run test=workload. ``make
+stepping-b-power``, run by hand in the same folder, gave 67.64 mW
+(sequential 20.47, clock 19.90, combinational 13.65, macros 13.62 mW) and
+passed ir at 0.925 mV (0.077%). The GDS XOR below Metal1 compared 10
+layers and found 0 differences.
+
+The project's checks on stepping A's layout gave the following results,
+run by ``make signoff`` beside stepping B's sign-off (build/signoff_checks.log).
+
+==================  =================================================================
+Check               Result
+==================  =================================================================
+xprop               PASS, no control output unknown after reset
+Scan shift          PASS, 16 chains (14 of 523, 1 of 519, 1 of 58 flops)
+Clock tree          PASS: clk_core 2.109 to 2.630 ns (skew 0.521 ns), clk_sample 1.214
+                    to 1.417 ns (0.203 ns), slow corner, func mode; fast corner
+                    clk_core 0.899 to 1.093 ns, clk_sample 0.516 to 0.609 ns
+Spare cells         PASS, 315 groups, 3.26%, farthest site 52.7 um
+TopMetal2           PASS, no shape and no TM2.bR pair
+==================  =================================================================
+
+The fast-corner clock figures come from the same check with
+``CLOCK_CORNERS=fast`` on the run of section 8, whose database is the
+same and whose SPEF differs only in its date line. The strict antenna deck ran for 21 minutes on stepping A's
+GDS of this run and marked no gate (0 items in every rule).
+
+The whole ``make signoff`` took 3 hours 8 minutes (11,257 s).
+
+On the same build, ``signoff run signoff/ulmod.toml --release`` gave
+SIGNOFF PASS for ulmod with 30 checks passed (record 16 of 16 against the
+runs/signoff.csv that the run wrote, lock, frozen, levels and faults not
+applicable). ``signoff run signoff/ulmod_b.toml --release`` gave
+SIGNOFF FAIL for ulmod_b: 27 checks passed, record 15 of 15 among them,
+and power, ir and goals failed, as an open item fails there. ``make
+views`` wrote every hand-off view of both revisions. The lock check is not
+applicable in the release folder, which has no lock beside it; in the working checkout ``--only lock`` passed for
+both configurations, and ``signoff lock`` found none of the 28 locked files
+missing or changed.
+
+The verdict lines of the four sign-off runs, as they printed them, are
+the following.
+
+.. code-block:: text
+
+   SIGNOFF PASS ulmod: 29 passed; not applicable: lock, frozen, levels, faults, record
+   SIGNOFF OPEN ulmod_b (not signed off): 26 passed; open: power, ir, goals; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS ulmod: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF FAIL ulmod_b (not signed off): 27 passed; failed: power, ir, goals; not applicable: lock, rebuilt, levels, faults
+
+Stepping B's power and ir checks each printed the same error:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 126 s
+           error run: power.workload is plusargs, or one of the bench's runs: test=stepping_b_workload, test=stepping_b_sizes, ...
+
+and ``make stepping-b-power`` printed:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 264 s
+   PASS  ir           2 of 2 items passed, 454 s
+   figures: power_mw=67.643
+
+CI (``.ci/run``) passed on 1041cdc from a fresh clone in
+/var/tmp/ci13/ulmod-ci with an empty HOME, in 1,157 s, beside the release
+run's sign-offs; later commits change documents and records only.
+
+What is still open:
+
+- Stepping B's power, ir and the power goal under the block's limits,
+  which name a run that stepping B's bench does not have (signoff/pending).
+  With that run's name changed in a generated copy of the limits, sign-off's
+  power and ir checks read 67.64 mW and 0.925 mV on stepping B.
+- The clone was advanced three times before stepping B; no stage of
+  stepping A reads what those commits changed, and its databases are those
+  of the run of section 8, byte for byte, but the run is not one checkout
+  from start to end.

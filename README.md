@@ -9,7 +9,7 @@ and sends a continuous 30.72 MHz I/Q stream to the transmit front end. It is
 built flat in IHP SG13G2 at 107.52 MHz, with seven SRAM macros, in two
 revisions: stepping A, and stepping B, a metal-only change of stepping A.
 
-![routed layout](runs/final_layout.png)
+![routed layout of release 1.1](runs/layout_2cf873d.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the integration notes for the
@@ -21,69 +21,91 @@ its own chapter in doc/units/. The design review is
 ## Targets and results
 
 The targets of the specification are given with the figures of release
-1.0, the layout that one `make signoff` from a fresh clone of fb63a46 built
-(runs/release_1_0.rst), unless another run is named.
+1.1 and of release 1.0. Release 1.1 is the layout that one `make signoff`
+from a fresh clone of b8331cd built, with the clone advanced to a9229ba
+before stepping B was built (runs/power_1_1.rst section 10). Release 1.0
+is that of fb63a46 (runs/release_1_0.rst).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Throughput | 3.5 core cycles per output sample at most | 3.5 | sign-off bench, workload run |
-| Core clock, slow corner setup | 9.30 ns | met, WNS +0.187 ns | sign-off slack |
-| Hold, every mode and corner | no miss | met, worst +0.044 ns (fast) | sign-off slack |
-| Recovery and removal | no miss | met | sign-off slack |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical |
-| Global route | no overflow before detailed routing | 0, on the router's first pass | flow 5_1_grt |
-| Cells | about 33,000 | 73,743 synthesized, 87,075 placed (IFFT_LANES = 2) | sign-off size; runs/lanes.rst |
-| Starting utilization | 53% | 52.86% at freeze, 70.91% routed | runs/freeze.rst, flow final |
-| Outline | fixed at RTL freeze | 2313.60 x 1542.24 um, 3.568 mm2 | sign-off goals |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | sign-off mutants |
-| Coverage | 90% lines and branches | 95.6% lines, 92.1% branches | sign-off coverage |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | clk_core 2.515 ns max, skew 0.398 ns with the SRAM clock pins; clk_sample 1.385 ns, 0.089 ns; on the layout of 2cf873d clk_core 2.630 ns, 0.521 ns and clk_sample 1.417 ns, 0.203 ns | project clock check, slow corner |
-| Spare cells | 3% of cell area, 60 um reach | 3.33%, 51.1 um, every spare flop on a shared leaf | project spare check |
-| Workload power | 70.0 mW at most (from release 1.1) | 93.52 mW in release 1.0; 67.73 mW on the layout of 2cf873d (stepping A signed off, stepping B not) | sign-off power; runs/power_1_1.rst section 8 |
-| Static IR drop | 3% per rail | 0.113% (1.35 mV) at 93.52 mW | sign-off ir |
-| Routing, DRC and LVS | clean | clean | sign-off routing, drc, lvs |
-| RTL equivalence | every register shown equal | 7 of 7 items; 89 of 24,284 compare points by 20,000 random cycles | sign-off rtl |
-| Clock-domain crossings | every crossing of a listed scheme | 8 of 8 items | sign-off crossings |
-| Antenna, strict deck | ratio at most 220 | not met in release 1.0: six gate shapes in u_twiddle at 223.6 to 234.9; on the layout of 9ccf338 one gate at 200.7 and none in an SRAM | runs/release_1_0.rst section 6; runs/power_1_1.rst section 4 |
-| Stepping B, layers below Metal1 | unchanged | XOR empty on 10 layers | make stepping-b-xor |
+| Target | Specification | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|
+| Throughput | 3.5 core cycles per output sample at most | 3.5 | 3.5 | sign-off bench, workload run |
+| Core clock, slow corner setup | 9.30 ns | met, WNS +0.012 ns | met, +0.187 ns | sign-off slack |
+| Hold, every mode and corner | no miss | met, worst +0.043 ns (fast) | met, +0.044 ns | sign-off slack |
+| Recovery and removal | no miss | met | met | sign-off slack |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | met | sign-off electrical |
+| Global route | no overflow before detailed routing | 0 | 0, on the router's first pass | flow 5_1_grt |
+| Cells | about 33,000 | 63,074 synthesized, 78,690 placed | 73,743 and 87,075 | sign-off size; runs/lanes.rst |
+| Starting utilization | 53% | 48.75% of the frozen core with the register gates | 52.86% at freeze | flow floorplan; runs/freeze.rst |
+| Outline | fixed at RTL freeze | 2313.60 x 1542.24 um, 3.568 mm2 | the same | sign-off goals |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
+| Coverage | 90% lines and branches | 95.6% lines, 92.1% branches | the same | sign-off coverage |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | clk_core 2.630 ns max, skew 0.521 ns; clk_sample 1.417 ns, 0.203 ns | 2.515 and 0.398 ns; 1.385 and 0.089 ns | project clock check, slow corner, with the SRAM clock pins |
+| Spare cells | 3% of cell area, 60 um reach | 3.26%, 52.7 um | 3.33%, 51.1 um | project spare check |
+| Workload power | 70.0 mW at most (from release 1.1) | 67.73 mW; stepping B 67.64 mW (make stepping-b-power) | 93.52 mW | sign-off power; runs/power_1_1.rst |
+| Static IR drop | 3% per rail | 0.077% (0.925 mV) | 0.113% (1.354 mV) | sign-off ir |
+| Routing, DRC and LVS | clean | clean | clean | sign-off routing, drc, lvs |
+| RTL equivalence | every register shown equal | 7 of 7 items; 83 of 24,284 compare points by 20,000 random cycles | 7 of 7; 89 of 24,284 | sign-off rtl |
+| Clock-domain crossings | every crossing of a listed scheme | 8 of 8 items | 8 of 8 | sign-off crossings |
+| Antenna, strict deck | ratio at most 220 | no gate marked | six gate shapes in u_twiddle at 223.6 to 234.9 | project strict deck; runs/release_1_0.rst section 6 |
+| Stepping B, layers below Metal1 | unchanged | XOR empty on 10 layers | the same | make stepping-b-xor |
 
 ## Status
 
-Release 1.1 (workload power at most 70.0 mW, every other target held) is
-not reached: stepping A of 2cf873d is signed off at 67.73 mW, stepping B
-of it is not. Synthesis gives every set of at least 4 registers with a load
-enable its own clock gate (156 gates on 4,900 registers), and the tree
-stage copies the gates, builds them into the clock tree on a branch of
-their own, splits copies whose clock slew is over its estimate's limit,
-builds the tree builder's trees of sg13g2_buf_8 and holds the register
-arrival in a window (82c627e, 22a581a, fd45170, 2fa8de4). The routed-layout
+Release 1.1 takes the workload power from 93.52 to 67.73 mW, under the
+goal of 70.0 mW, with every other target of the specification held. Its
+stepping A has SIGNOFF PASS. Its stepping B passes every check of its
+sign-off but three, which the lock keeps open: the block's limits name the
+workload run test=workload, and stepping B's bench, whose patch is also
+locked, calls that run test=stepping_b_workload, so stepping B's power and
+ir checks stop with an error and its power goal has no figure.
+`make stepping-b-power` runs sign-off's power and ir on stepping B with
+only that name changed: 67.64 mW, and ir passes. signoff/pending lists the
+three items, and `signoff run --release` of stepping B fails on them
+(SIGNOFF FAIL, 27 checks passed).
+`signoff run --release` of stepping A gave SIGNOFF PASS (30 checks), the
+project's checks passed on stepping A's layout, the GDS XOR below Metal1
+found no difference, `make views` wrote the views of both revisions, and
+CI passed. The release run is given in runs/power_1_1.rst section 10.
+
+Closed in release 1.1: the workload power goal, signed off on stepping A,
+and release 1.0's open antenna item (the strict deck marks no gate). Still
+open:
+
+- stepping B's power, ir and power goal under the block's limits (above);
+- the release clone was advanced three times before stepping B was built,
+  with commits that no stage of stepping A reads (its databases equal those
+  of the earlier run of 2cf873d, byte for byte);
+- design review C35 (fork pads overshoot up to about 0.1 ns), C37 (nets
+  that stepping B's route frees are not timed before sign-off), C38 (the
+  arrival window is printed, not enforced, and leaves out the SRAM clock
+  pins) and C39 (stepping B's order-only stepping A input);
+- mutant survivors 17, 93 and 95, listed as misses in the verification
+  plan.
+
+The power comes from the clock. Synthesis gives every set of at least 4
+registers with one load enable its own clock gate (156 gates on 4,900
+registers, with scan_en as each gate's test enable), the tree stage copies
+the gates to at most 8 registers each and builds them into the clock tree,
+the tree builder's trees are of sg13g2_buf_8, and the register arrivals
+are held in a window (82c627e, 22a581a, fd45170, 2fa8de4). The routed-layout
 ECO pads clock leaves that the extraction shows early, delays capture
 clocks that come before their launch on the worst paths, repairs setup by
 sizing only and runs up to three rounds (650570b to 2cf873d). The RTL and
 the testbench are unchanged, and the project's copy of the lock equals it.
+By kind, the flip-flops fell from 35.61 to 20.51 mW, the clock tree from
+29.69 to 15.12 mW, the combinational cells from 14.56 to 13.69 mW, and the
+1,938 clock gates take 4.77 mW; the SRAMs stay at 13.63 mW. By unit, and
+with the tree above the leaves as a row of its own, see
+doc/integration.rst section 5.2.
 
-On the placement of 9ccf338 the tree stage's workload estimate
-(`make power-tree-estimate`, the activity of a sign-off run) fell from
-69.25 to 66.01 mW with the new tree; it reads 2.2% under sign-off
-(runs/power_1_1.rst). One `make signoff` from a fresh clone of fd45170,
-advanced to 2cf873d as the ECO's faults were fixed, read 66.18 mW at the
-tree stage, clk_core at 2.610 ns at most with 0.451 ns of skew, and routed
-with no violation; its ECO brought setup from -0.152 ns to -0.029 ns in two
-rounds, to +0.012 ns with clk_core's skew at 0.496 ns. On that layout
-sign-off's power check read 67.73 mW, and size, bench, placement, antenna,
-grid, coverage, electrical, parasitics, corners, slack (42 of 42), macros,
-clocks, exceptions, constrained, sdc, routing, lvs, structure, crossings
-and equiv passed all their items except the stale pending rows of
-9ccf338 that the clone carried, as did gatesim, ir (0.925 mV), rtl, drc,
-mutants and goals. The project's checks passed on it once the clock check
-read sign-off's SPEF with its divider (ec30026), and the strict antenna
-deck marked no gate on its GDS. With the pending rows of stepping A
-removed (c39a31b), sign-off of the same layout gave SIGNOFF PASS for ulmod,
-30 checks passed, record 16 of 16. Stepping B of this layout and the
---release runs were not finished (runs/power_1_1.rst section 8).
-signoff/pending lists what is open.
+Stepping B's ECO route frees any held signal net that a router marker
+names, in up to four rounds of 16 router iterations (cba88e2, 83bca4f),
+and leaves a marker against a held clock net to the finish stage, which
+fails on any router marker of the joined wiring on a net that the ECO
+routed (bd34f10, 6506ac6). On release 1.1 it took five spare groups 35 to
+70 um from the changed logic and routed 44 nets in two rounds.
 
-Release 1.0 is commit fb63a46. One `make signoff` from a fresh clone of it,
+Release 1.0, the earlier release, is commit fb63a46. One `make signoff` from a fresh clone of it,
 in a folder of another name and depth than the working checkout and with
 build/ linked to a new, empty cache folder, rebuilt both revisions from the
 sources in 3 hours 20 minutes (runs/release_1_0.rst). It gave SIGNOFF PASS
@@ -97,7 +119,7 @@ SIGNOFF PASS for both, with 30 checks passed each, and `make views` wrote
 every hand-off view of both revisions from the same build. The
 lock check is not applicable in a folder with no lock files beside it. In
 the working checkout, whose limit files are those of fb63a46, it passed
-for both configurations. signoff/pending is empty.
+for both configurations. signoff/pending was empty at release 1.0.
 
 Release 1.0 fixes two faults that a run of 1d47128 from a fresh clone showed:
 
@@ -121,11 +143,12 @@ Release 1.0 left open the strict antenna deck's six gate shapes inside
 u_twiddle at ratios of 223.6 to 234.9, over the 220 that may stand (the
 kit's deck, which sign-off uses, passes). They belong to its A_ADDR[0],
 [1] and [6], whose long Metal4 and Metal2 runs met their diode and driver
-only on a higher metal; 308a136 buffers each such pin beside its macro.
+only on a higher metal; 308a136 buffers each such pin beside its macro,
+and the strict deck marks no gate in release 1.1's GDS.
 
-Stepping B is built from stepping A's routed database by a metal-only ECO
-that rewires five spare groups, 11 to 79 um from the logic that they
-change, and routes only the 34 touched nets.
+Stepping B is built from stepping A's routed database by a metal-only ECO.
+In release 1.0 it rewired five spare groups, 11 to 79 um from the logic
+that they change, and routed only the 34 touched nets.
 
 The back end's findings are in section 4 of the design review, and every
 run in [runs/runs.rst](runs/runs.rst).
@@ -161,7 +184,8 @@ writes it). The flow and the checks that need no layout run side by side.
 From a fresh clone with an empty HOME on this machine, CI took 17 minutes
 at 78892e4 (1,011 s, beside a sign-off flow's placement), 22 minutes at
 9319226 (1,331 s, beside a sign-off run of 8 jobs) and 20 minutes at
-69a2373 (1,218 s, beside the release run's clock tree and global route),
+69a2373 (1,218 s, beside the release run's clock tree and global route)
+and 19 minutes at 1041cdc (1,157 s, beside release 1.1's sign-off runs),
 against its aim of 20 minutes.
 
 `make signoff` builds both revisions from the sources and judges them. For
@@ -172,15 +196,20 @@ project's own checks on the same layout (four-state reset simulation, scan
 shift through every chain, clock insertion and skew, spare cells,
 TopMetal2). For stepping B it applies the patches in eco/ to a copy of the
 sources, makes the metal change on stepping A's routed database (flow/eco_b.tcl,
-routing only the touched nets with every other wire held), synthesizes the
+routing only the touched nets with every other wire held, and the held
+signal nets that a router marker names in up to four rounds), synthesizes the
 patched RTL, runs `signoff run signoff/ulmod_b.toml`, and XORs the two GDS
-files on every layer below Metal1. Every step runs even when an earlier one
+files on every layer below Metal1, then `make stepping-b-power` (stepping
+B's power and drop with its own workload run, which stepping B's sign-off
+cannot run under the block's limits). Every step runs even when an earlier one
 fails, and the target fails if any does. Stepping B is built while
 stepping A's sign-off runs, and the project's checks run beside stepping
-B's sign-off. On this machine, in the release run of fb63a46, synthesis to
-stepping A's GDS took 1 hour 54 minutes with the back end on 12 threads,
-stepping A's sign-off 44 minutes, stepping B's build 21 minutes (beside
-it) and its sign-off 40 minutes, 3 hours 20 minutes in all. Synthesis
+B's sign-off. On this machine, in the release run of release 1.1,
+synthesis to stepping A's GDS took 1 hour 44 minutes with the back end on
+12 threads, stepping A's sign-off 39 minutes and stepping B's build 23
+minutes (beside it, two route rounds), and stepping B's sign-off 43
+minutes, 3 hours 8 minutes in all. In the release run of
+fb63a46 the same steps took 1 hour 54, 44, 21 and 40 minutes. Synthesis
 maps under `env -i` with yosys taken from /usr/local/bin, /usr/bin or /bin.
 
 `make views` writes the hand-off views of both revisions into build/views:
@@ -205,7 +234,8 @@ on the current design. `make power-tree-estimate POWER_ODB=...
 POWER_SIGNOFF=build/signoff/ulmod` reads such a database with the pin
 activity of an earlier sign-off run instead (build/checks/power_tree). On
 the layout of 9ccf338 it read 69.25 mW at the tree stage and 69.49 mW on
-the final database, against sign-off's 70.81 mW.
+the final database, against sign-off's 70.81 mW, and on release 1.1's
+layout 66.18 and 66.43 mW against 67.73 mW.
 
 `build/` is where every result goes. Make it a link to a cache folder if the
 results must survive a new checkout.
