@@ -549,9 +549,10 @@ clock tree and port budgets of this document apply to both.
 9. Sign-off status
 ==================
 
-Release 1.1 is the layout that one ``make signoff`` from a fresh clone of
-b8331cd built, the clone advanced to a9229ba before stepping B was built
-(runs/power_1_1.rst section 10). Its sign-off results are given in the
+Release 1.1 is commit 1041cdc, the layout that one ``make signoff`` from
+a fresh clone of b8331cd built, the clone advanced to a9229ba before
+stepping B was built and to 1041cdc (signoff/pending only) before its
+sign-off (runs/power_1_1.rst section 10). Its sign-off results are given in the
 following table.
 
 =========================  ==============================================

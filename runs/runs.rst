@@ -220,7 +220,7 @@ run that decided something is in this folder.
      - 1.196 final
      - power_1_1.rst section 8; 67.73 mW; clk_core skew 0.521 ns (project clock check)
    * - release_1_1
-     - b8331cd (make signoff from a fresh clone in another folder), advanced to a9229ba and 1041cdc (stepping B's flow and pending list only) before stepping B
+     - b8331cd (make signoff from a fresh clone in another folder), advanced to 6506ac6 and a9229ba before stepping B was built and to 1041cdc before its sign-off (stepping B's flow, stepping-b-power and signoff/pending only)
      - GDS and sign-off of both revisions (stepping A SIGNOFF PASS, 29 checks; stepping B SIGNOFF OPEN, 26 checks, with power, ir and goals open as the locked limits name a run that its bench does not have), project checks, strict antenna deck, GDS XOR, --release
      - +0.012 (sign-off)
      - 0 (sign-off)

@@ -21,10 +21,13 @@ its own chapter in doc/units/. The design review is
 ## Targets and results
 
 The targets of the specification are given with the figures of release
-1.1 and of release 1.0. Release 1.1 is the layout that one `make signoff`
-from a fresh clone of b8331cd built, with the clone advanced to a9229ba
-before stepping B was built (runs/power_1_1.rst section 10). Release 1.0
-is that of fb63a46 (runs/release_1_0.rst).
+1.1 and of release 1.0. Release 1.1 is commit 1041cdc, the layout that
+one `make signoff` from a fresh clone of b8331cd built. The clone was
+advanced to 6506ac6 and a9229ba before stepping B was built and to 1041cdc
+before stepping B's sign-off; those commits change only stepping B's flow,
+the stepping-b-power target, the scripts' self-tests and signoff/pending,
+which no stage of stepping A reads (runs/power_1_1.rst section 10).
+Release 1.0 is commit fb63a46 (runs/release_1_0.rst).
 
 | Target | Specification | Release 1.1 | Release 1.0 | Run |
 |---|---|---|---|---|
