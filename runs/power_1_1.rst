@@ -613,7 +613,8 @@ What is still open:
   which name a run that stepping B's bench does not have (signoff/pending).
   With that run's name changed in a generated copy of the limits, sign-off's
   power and ir checks read 67.64 mW and 0.925 mV on stepping B.
-- The clone was advanced three times before stepping B; no stage of
+- The clone was advanced three times during the run, twice before
+  stepping B was built and once before its sign-off; no stage of
   stepping A reads what those commits changed, and its databases are those
   of the run of section 8, byte for byte, but the run is not one checkout
   from start to end.

@@ -75,9 +75,10 @@ and release 1.0's open antenna item (the strict deck marks no gate). Still
 open:
 
 - stepping B's power, ir and power goal under the block's limits (above);
-- the release clone was advanced three times before stepping B was built,
-  with commits that no stage of stepping A reads (its databases equal those
-  of the earlier run of 2cf873d, byte for byte);
+- the release clone was advanced three times during the run (twice before
+  stepping B was built, once before its sign-off), with commits that no
+  stage of stepping A reads (its databases equal those of the earlier run
+  of 2cf873d, byte for byte);
 - design review C35 (fork pads overshoot up to about 0.1 ns), C37 (nets
   that stepping B's route frees are not timed before sign-off), C38 (the
   arrival window is printed, not enforced, and leaves out the SRAM clock
