@@ -109,8 +109,8 @@ fails on any router marker of the joined wiring on a net that the ECO
 routed (bd34f10, 6506ac6). On release 1.1 it took five spare groups 35 to
 70 um from the changed logic and routed 44 nets in two rounds.
 
-Release 1.0, the earlier release, is commit fb63a46. One `make signoff` from a fresh clone of it,
-in a folder of another name and depth than the working checkout and with
+Release 1.0, the earlier release, is commit fb63a46. One `make signoff`
+from a fresh clone of it, in a folder of another name and depth than the working checkout and with
 build/ linked to a new, empty cache folder, rebuilt both revisions from the
 sources in 3 hours 20 minutes (runs/release_1_0.rst). It gave SIGNOFF PASS
 for ulmod (29 checks passed, with lock, frozen, levels, faults and record
@@ -154,8 +154,9 @@ Stepping B is built from stepping A's routed database by a metal-only ECO.
 In release 1.0 it rewired five spare groups, 11 to 79 um from the logic
 that they change, and routed only the 34 touched nets.
 
-The back end's findings are in section 4 of the design review, and every
-run in [runs/runs.rst](runs/runs.rst).
+The back end's findings are in sections 4 and 7 of the design review,
+those of the power review in sections 5 and 6, and every run in
+[runs/runs.rst](runs/runs.rst).
 
 ## RTL freeze
 
