@@ -461,10 +461,14 @@ sign-off. These commits change only stepping B's flow files, the
 stepping-b-power target, the scripts' self-tests and signoff/pending,
 which no stage of stepping A reads; the running make had read the Makefile
 of b8331cd, so ``make stepping-b-power`` was run by hand once stepping B
-was built. Every database of stepping A, from the netlist (ce47e5f3) to
-the final .odb and DEF, is byte for byte that of the run of section 8, and
-KLayout's layout diff finds the two GDS files identical (they differ only
-in their time stamps). The stage figures are given in the following
+was built. The netlist (ce47e5f3) and every database of stepping A that
+was compared, placement, clock tree, detailed route, ECO, fill and the
+final .odb, DEF and netlist, is byte for byte that of the run of section
+8, and KLayout's layout diff finds the two GDS files identical (they differ
+only in their time stamps). The global route stage's .odb is the
+exception: it differs in its bytes (69,371,242 and 69,371,106 bytes), with
+the same figures (0 overflow, -0.444 ns), and the detailed route that
+reads it is byte for byte the same; what differs in it was not traced. The stage figures are given in the following
 table, with minutes from the start.
 
 ==========================  =======  =================================================
@@ -616,5 +620,6 @@ What is still open:
 - The clone was advanced three times during the run, twice before
   stepping B was built and once before its sign-off; no stage of
   stepping A reads what those commits changed, and its databases are those
-  of the run of section 8, byte for byte, but the run is not one checkout
+  of the run of section 8, byte for byte (global route's .odb aside), but
+  the run is not one checkout
   from start to end.

@@ -228,4 +228,4 @@ run that decided something is in this folder.
      - 0
      - clean (sign-off drc)
      - 1.196 final
-     - power_1_1.rst section 10; 67.73 mW (stepping B 67.64, make stepping-b-power); every stage database byte for byte that of gates_2cf873d
+     - power_1_1.rst section 10; 67.73 mW (stepping B 67.64, make stepping-b-power); every stage database compared byte for byte that of gates_2cf873d, but for global route's .odb (same figures, bytes differ)

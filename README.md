@@ -78,7 +78,8 @@ open:
 - the release clone was advanced three times during the run (twice before
   stepping B was built, once before its sign-off), with commits that no
   stage of stepping A reads (its databases equal those of the earlier run
-  of 2cf873d, byte for byte);
+  of 2cf873d, byte for byte, but for global route's .odb, whose bytes
+  differ with the same figures);
 - design review C35 (fork pads overshoot up to about 0.1 ns), C37 (nets
   that stepping B's route frees are not timed before sign-off), C38 (the
   arrival window is printed, not enforced, and leaves out the SRAM clock
