@@ -611,6 +611,15 @@ CI (``.ci/run``) passed on 1041cdc from a fresh clone in
 /var/tmp/ci13/ulmod-ci with an empty HOME, in 1,157 s, beside the release
 run's sign-offs; later commits change documents and records only.
 
+A third clone, of 9f54d52 (the sources of 1041cdc with documents), in
+/var/tmp/r15/q/w/ulmod with build/ on a new, empty cache folder and never
+advanced, ran ``make -j2 signoff JOBS=8`` from 03:25. Its stepping A
+reached the final database in 99 minutes, and its netlist, placement,
+clock tree, detailed route, ECO, fill and final .odb and DEF are byte for
+byte those of the release run; its global route .odb differs in its bytes
+from both earlier runs', as above. Its sign-offs had not finished when
+this was written.
+
 What is still open:
 
 - Stepping B's power, ir and the power goal under the block's limits,
