@@ -15,7 +15,7 @@ RTL_FILES    := rtl/ulmod_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
                 $(sort $(wildcard rtl/mapper/*.sv)) $(sort $(wildcard rtl/ifft/*.sv)) \
                 $(sort $(wildcard rtl/txout/*.sv)) rtl/ulmod.sv
 
-.PHONY: help lint cases bench mutants coverage function early check-floorplan feed-points ci signoff units correlation clean stepping-b-power
+.PHONY: help lint cases bench mutants coverage function early check-floorplan feed-points ci signoff units correlation clean
 
 help:
 	@echo "make lint | cases | bench | mutants | coverage | synth | floorplan | place | early | check-floorplan | ci | signoff"
@@ -114,7 +114,6 @@ signoff: final $(FLOW_BUILD)/reports/place.json
 	if wait $$build_b; then \
 	  tail -n 5 $(BUILD)/signoff_stepping_b_build.log; \
 	  $(SIGNOFF) run signoff/ulmod_b.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) --no-print-directory stepping-b-power || status=1; \
 	  $(MAKE) --no-print-directory stepping-b-xor || status=1; \
 	else \
 	  tail -n 30 $(BUILD)/signoff_stepping_b_build.log; \
@@ -123,17 +122,6 @@ signoff: final $(FLOW_BUILD)/reports/place.json
 	wait $$checks || status=1; \
 	cat $(BUILD)/signoff_checks.log; \
 	exit $$status
-
-# Stepping B's power and drop with its own bench's workload run. The
-# block's limits name stepping A's run, test=workload, which stepping B's
-# bench calls test=stepping_b_workload, so stepping B's sign-off cannot run
-# them (signoff/pending). The configuration is a generated copy of stepping
-# B's with only that name changed.
-STEPB_POWER_DIR := $(BUILD)/stepping_b/power
-stepping-b-power:
-	$(PYTHON) scripts/stepping_b_power_config.py signoff/ulmod_b.toml signoff/ulmod.limits.toml $(STEPB_POWER_DIR)
-	$(SIGNOFF) run $(STEPB_POWER_DIR)/ulmod_b_power.toml -j $(JOBS) --only power,ir \
-	  --out $(BUILD)/signoff/ulmod_b_power
 
 # Sign-off's worst endpoints against the flow's stages on the same layout
 correlation:

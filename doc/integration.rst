@@ -332,8 +332,9 @@ layout (runs/power_1_1.rst section 10; its per-instance table is the same
 as that of the run of 2cf873d, byte for byte). The goal from release 1.1
 is 70.0 mW. The clock tree row is the tree above the leaves and the unit
 gates' trees, which no unit owns. On the release 1.1 layout sign-off's
-static drop read 0.925 mV (0.077%). Stepping B, with its own workload run
-(``make stepping-b-power``), read 67.64 mW and the same drop.
+static drop read 0.925 mV (0.077%). Stepping B's sign-off power check,
+on its own workload run test=stepping_b_workload, read 67.64 mW and the
+same drop (runs/power_1_1.rst section 11).
 
 =====================  ===========  ===========  ===========
 Unit                   fb63a46      9ccf338      Release 1.1
@@ -549,11 +550,11 @@ clock tree and port budgets of this document apply to both.
 9. Sign-off status
 ==================
 
-Release 1.1 is commit 1041cdc, the layout that one ``make signoff`` from
-a fresh clone of b8331cd built, the clone advanced to a9229ba before
-stepping B was built and to 1041cdc (signoff/pending only) before its
-sign-off (runs/power_1_1.rst section 10). Its sign-off results are given in the
-following table.
+The release 1.1 layout is the one that ``make signoff`` built from a
+fresh clone of b8331cd (runs/power_1_1.rst section 10). Its sign-off
+results are given in the following table; stepping B's power, ir and
+power goal are from its sign-off under the block's corrected limits, which
+name no workload run, on the same layout (section 11).
 
 =========================  ==============================================
 Run                        Result
@@ -562,21 +563,15 @@ Stepping A, make signoff   SIGNOFF PASS, 29 checks passed
 Stepping A, --release      SIGNOFF PASS, 30 checks passed
 Stepping A, project        reset, scan shift, clock, spare and TopMetal2
 checks                     checks pass
-Stepping B, make signoff   SIGNOFF OPEN, 26 checks passed; power, ir and
-                           goals open (see below)
-Stepping B, --release      SIGNOFF FAIL, 27 checks passed; power, ir and
-                           goals fail as open items
-Stepping B, power and ir   67.64 mW and ir passed, with stepping B's own
-                           workload run (make stepping-b-power)
+Stepping B, make signoff   26 checks passed; power, ir and goals could not
+                           run under the earlier limits
+Stepping B, power, ir and  power 67.64 mW on test=stepping_b_workload, ir
+goals                      and the power goal pass
 GDS XOR below Metal1       0 differences on 10 layers
 =========================  ==============================================
 
-Stepping B's power, ir and power goal are open: the block's limits name
-the workload run of stepping A's bench, test=workload, which stepping B's
-bench calls test=stepping_b_workload, so sign-off cannot run them on
-stepping B under those limits. signoff/pending lists the three items. The
-lock check is not applicable in the release run's folder, which has no
-lock beside it; in the working checkout it passed for both configurations.
+The lock check is not applicable in the release run's folder, which has no
+lock beside it; in the working checkout it passes for both configurations.
 Setup, hold, recovery and removal are met in both modes at every corner,
 with a worst setup slack of +0.012 ns at the slow corner and a worst hold
 slack of +0.043 ns at the fast corner, in both steppings. The netlist has

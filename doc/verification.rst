@@ -223,11 +223,10 @@ probe fails on stepping A's RTL (``STEPPING_B_PROBE_RTL='$(RTL_FILES)'``).
 The workload run prints ``FIGURE cycles_per_sample``, the clk_core cycles
 over the valid samples at ``fe_iq`` during three whole subframes of
 transmission. The goal is 3.5 at most. The same run gives the switching
-activity for the power analysis. The block's limits name that run
-test=workload, which is stepping B's stepping_b_workload, so stepping B's
-sign-off cannot run its power and ir checks; ``make stepping-b-power``
-runs them on stepping B with the name changed in a generated copy of the
-limits (signoff/pending lists the three open items).
+activity for the power analysis. The block's limits name no workload run,
+so sign-off takes the first run of each bench whose name holds
+``workload``: test=workload in stepping A's bench and
+test=stepping_b_workload in stepping B's.
 
 5. Mutants and coverage
 =======================

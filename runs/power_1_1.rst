@@ -632,3 +632,41 @@ What is still open:
   of the run of section 8, byte for byte (global route's .odb aside), but
   the run is not one checkout
   from start to end.
+
+11. Corrected limits and the release run
+========================================
+
+The block's limits (signoff/ulmod.limits.toml, locked) no longer hold a
+``[power]`` table. With no ``workload`` key, sign-off takes the first run of
+each bench whose name holds ``workload``: test=workload in stepping A's
+bench and test=stepping_b_workload in stepping B's. The power goal of
+70.0 mW and every other limit are as before. The three signoff/pending rows
+of section 10 (ulmod_b:power, ulmod_b:ir, ulmod_b:goals:power_mw) and the
+``make stepping-b-power`` stand-in with its script and self-tests were
+removed, since nothing fails under them now.
+
+On the build of section 10 (build/ linked to its cache folder again, in a
+checkout of 1041cdc with the corrected limits and signoff/pending empty),
+``signoff run signoff/ulmod_b.toml -j 4 --only power,ir,goals --out
+<a folder of its own>`` printed:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 272 s
+   PASS  ir           2 of 2 items passed, 449 s
+   ERROR goals        1 of 7 items passed, 0 s
+   figures: power_mw=67.643
+
+Its items:
+
+.. code-block:: text
+
+   power pass total | 67.64 mW on the run test=stepping_b_workload, mode func, corner typ_1p20V_25C
+   power pass period/clk_core | the workload test=stepping_b_workload runs clk_core at 9.3 ns, and the mode func signs it off at 9.3 ns
+   ir pass drop/VDD | 0.077083 % (at most 3), 0.925 mV at clkbuf_leaf_61_u_ifft/clknet_region_4_clk_ifft24636 (682.54, 1399.09)
+   ir pass drop/VSS | 0.054417 % (at most 3), 0.653 mV at clkbuf_leaf_53_clknet_region_3_clknet_gates2463424638 (1506.12, 1077.68)
+   goals pass power_mw | 67.643 (at most 70)
+
+The goals check's other six items stop with an error in such a run, since
+their figures come from checks that it left out (bench, size, frozen);
+the whole sign-off of the release run below runs them.

@@ -85,9 +85,9 @@ figure = "die_area_um2"
 min    = 3567000
 max    = 3569300
 
-# Workload power, from release 1.1: the sustained workload run, whole
-[power]
-workload = "test=workload"
+# Workload power, from release 1.1: the whole of each stepping's sustained
+# workload run, which sign-off finds by its name (stepping A test=workload,
+# stepping B test=stepping_b_workload), with no window
 
 [[goal]]
 figure = "power_mw"
