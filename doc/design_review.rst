@@ -680,10 +680,17 @@ following table. Each was found by a run, not by a reviewer.
        order-only input, so a stepping B built before a new stepping A
        survives it.
      - medium
-     - None in the rule. That build was discarded, and a release run
-       starts from an empty build folder.
-     - The release run from an empty cache folder (runs/power_1_1.rst
-       section 10).
+     - Stepping B's first stage depends on a stamp,
+       build/ulmod_b/stepping_a.sha, which holds the checksums of
+       stepping A's final database and DEF and is rewritten only when
+       one of them changes (flow/stepping_b.mk). Stepping A's files stay
+       order-only, so that make builds them when they are missing.
+     - Three make runs on one stepping B build (the commit that made the
+       fix gives their output): with the stamp new, the whole of stepping
+       B was built; with stepping A's database and DEF touched, make found
+       stepping B up to date; with another stepping A (release 1.0's) in
+       their place, the stamp was rewritten and stepping B's first stage
+       ran again.
    * - C40
      - Each ECO route round ran 64 router iterations, though a marker
        against held wiring cannot be mended inside a round: on the layout

@@ -26,14 +26,25 @@ STEPB_SOURCES ?= build/stepping_b/src
 # Metal change on the routed database
 # ----------------------------------------------------------------------------
 
-# Stepping A is frozen, so its database, DEF and GDS are order-only
-# prerequisites. As plain ones, a newer RTL would make the back end build
-# stepping A again and wipe its synthesis.
+# Stepping B follows the content of stepping A's final database and DEF,
+# not their dates. Both are order-only prerequisites, so that make builds
+# them when they are missing, and stepping_a.sha holds their checksums: it
+# is rewritten only when a checksum changes, and stepping B's first stage
+# depends on it. A new stepping A so rebuilds stepping B, and a stepping A
+# rebuilt to the same bytes, or only touched, does not.
 STEPB_START_DEF ?= $(basename $(STEPB_INPUT)).def
 STEPB_START_GDS ?= $(basename $(STEPB_INPUT)).gds
+STEPB_START_SHA := $(STEPB_BUILD)/stepping_a.sha
+
+$(STEPB_START_SHA): FORCE | $(STEPB_INPUT) $(STEPB_START_DEF)
+	@mkdir -p $(@D)
+	@set -o pipefail; sha256sum $(STEPB_INPUT) $(STEPB_START_DEF) | sed 's| .*/| |' > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; \
+	  else mv -f $@.new $@; echo "stepping B: stepping A's final database is new"; cat $@; fi
 
 # Spare cells rewired, the touched nets left without wires
-$(STEPB_BUILD)/eco_patched.odb: $(STEPB_DIR)/eco_b.tcl $(STEPB_DIR)/common.tcl $(STEPB_DIR)/route_report.tcl | $(STEPB_INPUT)
+$(STEPB_BUILD)/eco_patched.odb: $(STEPB_START_SHA) $(STEPB_DIR)/eco_b.tcl $(STEPB_DIR)/common.tcl $(STEPB_DIR)/route_report.tcl \
+                                | $(STEPB_INPUT)
 	@mkdir -p $(STEPB_BUILD)/logs $(STEPB_BUILD)/reports
 	cd $(ULMOD_ROOT) && FLOW_BUILD=$(STEPB_BUILD) STAGE_NAME=eco_b STAGE_INPUT=$(STEPB_INPUT) \
 	  STAGE_OUTPUT=$@.part $(STEPB_RUN) $(STEPB_DIR)/eco_b.tcl > $(STEPB_BUILD)/logs/eco_b.log 2>&1 \
