@@ -334,7 +334,7 @@ is 70.0 mW. The clock tree row is the tree above the leaves and the unit
 gates' trees, which no unit owns. On the release 1.1 layout sign-off's
 static drop read 0.925 mV (0.077%). Stepping B's sign-off power check,
 on its own workload run test=stepping_b_workload, read 67.64 mW and the
-same drop (runs/power_1_1.rst section 11).
+same drop, in the release run (runs/power_1_1.rst section 11).
 
 =====================  ===========  ===========  ===========
 Unit                   fb63a46      9ccf338      Release 1.1
@@ -550,32 +550,34 @@ clock tree and port budgets of this document apply to both.
 9. Sign-off status
 ==================
 
-The release 1.1 layout is the one that ``make signoff`` built from a
-fresh clone of b8331cd (runs/power_1_1.rst section 10). Its sign-off
-results are given in the following table; stepping B's power, ir and
-power goal are from its sign-off under the block's corrected limits, which
-name no workload run, on the same layout (section 11).
+Release 1.1 is commit 8024ec6. One ``make signoff`` from a fresh clone of
+it, never advanced, with build/ on a new, empty cache folder, built both
+revisions and signed them off (runs/power_1_1.rst section 11). The block's
+limits name no workload run, so each stepping's power, drop and power goal
+are judged on its own bench's workload run (test=workload for stepping A,
+test=stepping_b_workload for stepping B). Its sign-off results are given
+in the following table.
 
 =========================  ==============================================
 Run                        Result
 =========================  ==============================================
-Stepping A, make signoff   SIGNOFF PASS, 29 checks passed
+Stepping A, make signoff   SIGNOFF PASS, 29 checks passed; 67.732 mW
 Stepping A, --release      SIGNOFF PASS, 30 checks passed
-Stepping A, project        reset, scan shift, clock, spare and TopMetal2
-checks                     checks pass
-Stepping B, make signoff   26 checks passed; power, ir and goals could not
-                           run under the earlier limits
-Stepping B, power, ir and  power 67.64 mW on test=stepping_b_workload, ir
-goals                      and the power goal pass
+Stepping A, project        reset, scan shift, clock (both corners), spare
+checks                     and TopMetal2 checks pass
+Stepping B, make signoff   SIGNOFF PASS, 29 checks passed; 67.643 mW
+Stepping B, --release      SIGNOFF PASS, 30 checks passed
 GDS XOR below Metal1       0 differences on 10 layers
+Strict antenna deck        no gate marked in stepping A's GDS
 =========================  ==============================================
 
-The lock check is not applicable in the release run's folder, which has no
-lock beside it; in the working checkout it passes for both configurations.
+signoff/pending is empty. The lock check is not applicable in the release
+run's folder, which has no lock beside it; in the working checkout it passes for both configurations.
 Setup, hold, recovery and removal are met in both modes at every corner,
 with a worst setup slack of +0.012 ns at the slow corner and a worst hold
-slack of +0.043 ns at the fast corner, in both steppings. The netlist has
-63,074 cells.
+slack of +0.043 ns at the fast corner, in both steppings. Stepping A's
+netlist has 63,074 cells, and stepping B's patched RTL synthesizes to
+63,004.
 
 Slew, capacitance, fanout, routing, antennas, LVS and DRC (the kit's main
 and extra rules) are clean, but sign-off does not check metal density, and
@@ -583,7 +585,8 @@ the SRAMs are black boxes in LVS. The stricter antenna deck, which
 sign-off does not run, marks no gate in stepping A's GDS. The static drop
 is well within its limit (section 5.2). Equivalence is checked with
 scan_en at 0, and 83 of the 24,284 compare points between the RTL and the
-netlist rest on 20,000 random cycles rather than a proof. The mutant
+netlist (85 in stepping B) rest on 20,000 random cycles rather than a
+proof. The mutant
 survivors (17 of all, 93 and 95 of the controls) are listed in the
 verification plan.
 

@@ -670,3 +670,132 @@ Its items:
 The goals check's other six items stop with an error in such a run, since
 their figures come from checks that it left out (bench, size, frozen);
 the whole sign-off of the release run below runs them.
+
+The release run: ``make -j2 signoff JOBS=8 SIGNOFF_FLAGS=--record`` from a
+fresh clone of 8024ec6 (9bc35b3 and 8024ec6 on 5c43544, whose sources
+are those of 1041cdc) in /var/tmp/rel16/p/q/ulm11, four folders deep against the
+working checkout's two, with build/ linked to the new, empty cache folder
+/var/cache/ulmod-rel16. The clone was never advanced. It began at
+05:43:33 UTC and ``make signoff`` ended at 08:58:41 (3 h 15 min), with
+exit status 0; ``signoff run --release`` of both configurations, each
+with its own --out, and ``make views`` followed in the same folder.
+
+==========================  ==========  ==============================================
+Step                        Minutes     Result
+==========================  ==========  ==============================================
+Synthesis                   1.5         63,074 cells, netlist as in section 10
+Placement                   10
+Clock tree                  18          +0.244 ns slow, hold +0.091 ns fast (flow)
+Global route                28          0 overflow, -0.444 ns (flow)
+Detailed route              69          -0.152 ns, hold +0.033 ns fast (flow)
+Routed-layout ECO           108         +0.012 ns, hold +0.043 ns fast (flow)
+Stepping A's GDS            111.5
+Stepping B built            112 to 133  eco_b from stepping A's database
+Stepping A's sign-off       153         SIGNOFF PASS, 29 passed
+Stepping B's sign-off       194         SIGNOFF PASS, 29 passed
+Project checks, XOR         195         all PASS; XOR 0 differences on 10 layers
+==========================  ==========  ==============================================
+
+Stepping A's netlist, floorplan, placement, tree, detailed route, ECO,
+fill, final .odb, DEF and netlist are byte for byte those of section 10's
+run; its global route .odb differs in its bytes again with the same
+figures, and its SPEF only in the date line. KLayout's layout diff finds
+the two GDS files identical. Stepping B's synthesized netlist, final .odb,
+DEF and netlist are byte for byte those of section 10's run too. Stepping B's stamp held the checksums of stepping A's
+database and DEF that the C39 demonstration had read from section 10's
+build (073e16dd..., 7278049...).
+
+The two sign-offs printed:
+
+.. code-block:: text
+
+   figures: bench_cycles_per_sample=3.5 synth_cells=63074 die_area_um2=3.5681e+06 core_area_um2=3.4792e+06 cell_area_um2=1.1958e+06 wire_length_um=3.8928e+06 power_mw=67.732 period_ns=9.3 setup_slack_ns=0.012426 hold_slack_ns=0.043374 timed_endpoints=40
+   SIGNOFF PASS ulmod: 29 passed; not applicable: lock, frozen, levels, faults, record
+   PASS  power        4 of 4 items passed, 1020 s
+   PASS  ir           2 of 2 items passed, 1498 s
+   PASS  goals        8 of 8 items passed, 0 s
+   figures: bench_cycles_per_sample=3.5 synth_cells=63004 die_area_um2=3.5681e+06 core_area_um2=3.4792e+06 cell_area_um2=1.1958e+06 wire_length_um=3.8941e+06 power_mw=67.643 period_ns=9.3 setup_slack_ns=0.012424 hold_slack_ns=0.043374 timed_endpoints=40
+   SIGNOFF PASS ulmod_b: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Stepping B's power and goals items in its sign-off:
+
+.. code-block:: text
+
+   power pass total | 67.64 mW on the run test=stepping_b_workload, mode func, corner typ_1p20V_25C
+   power pass period/clk_core | the workload test=stepping_b_workload runs clk_core at 9.3 ns, and the mode func signs it off at 9.3 ns
+   power pass period/clk_sample | the workload test=stepping_b_workload runs clk_sample at 32.55 ns, and the mode func signs it off at 32.55 ns
+   ir pass drop/VDD | 0.077083 % (at most 3), 0.925 mV at clkbuf_leaf_61_u_ifft/clknet_region_4_clk_ifft24636 (682.54, 1399.09)
+   ir pass drop/VSS | 0.054417 % (at most 3), 0.653 mV at clkbuf_leaf_53_clknet_region_3_clknet_gates2463424638 (1506.12, 1077.68)
+   goals pass power_mw | 67.643 (at most 70)
+   goals pass cells_added | 0 (at most 0)
+   goals pass cells_removed | 0 (at most 0)
+   goals pass cells_resized | 0 (at most 0)
+   goals pass cells_moved | 0 (at most 0)
+
+The two steppings side by side, from this run's sign-offs (power by kind
+and unit from each sign-off's per-instance table; the clock check on
+stepping A's layout with the sign-off's parasitics, run a second time with
+the fast corner first to print its figures):
+
+=============================  ===================  ===================
+Figure                         Stepping A (ulmod)   Stepping B (ulmod_b)
+=============================  ===================  ===================
+Sign-off                       SIGNOFF PASS, 29     SIGNOFF PASS, 29
+Workload run                   test=workload        test=stepping_b_workload
+Workload power                 67.732 mW            67.643 mW
+  flip-flops                   20.51 mW             20.47 mW
+  clock tree                   15.12 mW             15.13 mW
+  clock gates                  4.77 mW              4.77 mW
+  combinational                13.69 mW             13.65 mW
+  SRAM macros                  13.63 mW             13.62 mW
+  u_ifft                       14.98 mW             14.92 mW
+  u_precoder                   8.50 mW              8.49 mW
+  u_txout                      5.81 mW              5.81 mW
+  u_mapper, u_sched            2.76, 1.76 mW        2.76, 1.76 mW
+  SRAM wrappers                16.01 mW             16.00 mW
+Static drop VDD, VSS           0.925, 0.654 mV      0.925, 0.653 mV
+Setup, slow corner             +0.012426 ns         +0.012424 ns
+Hold, fast corner              +0.043374 ns         +0.043374 ns
+Synthesized cells              63,074               63,004 (patched RTL)
+Wire length                    3.8928 m             3.8941 m
+Cycles per output sample       3.5                  3.5
+Cells added, removed, resized  not a goal           0, 0, 0, 0
+or moved
+RTL equivalence                83 of 24,284 points  85 of 24,284 points
+                               on random cycles     on random cycles
+=============================  ===================  ===================
+
+Project checks on stepping A's layout, in the same run: xprop_check PASS
+(32,003 clk_core and 9,144 clk_sample cycles), scan_shift_check PASS (16
+chains, 14 x 523, 519 and 58 flops), clock_tree_check PASS (slow: clk_core
+2.109 to 2.630 ns, skew 0.521; clk_sample 1.214 to 1.417, 0.203; fast:
+clk_core 0.899 to 1.093, 0.194; clk_sample 0.516 to 0.609, 0.093),
+spare_check PASS (315 groups, 3.26%, 52.7 um), topmetal2_check PASS (0
+shapes). The GDS XOR below Metal1 compared 10 layers and found 0
+differences. The strict antenna deck (the stricter copy of the kit's deck, as in
+section 8) read stepping A's GDS of this run in 19 minutes and marked no
+item on any of its rules.
+
+``signoff run --release`` of both configurations, in the same folder, each
+with its own --out (build/signoff/release_a and release_b), compared the
+figures that the run had written to runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ulmod: 30 passed; not applicable: lock, frozen, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ulmod_b: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+They ended at 09:32 UTC, and ``make views`` then wrote the GDS, LEF
+abstract, slow and fast Liberty models, netlists with and without supply
+pins, SPEF at both corners and the SDC of both modes for each revision
+(32 files under build/views, exit status 0) by 09:35. The clone stayed at
+8024ec6, with runs/signoff.csv its only changed file; that file is
+committed as the run's record. signoff/pending was empty throughout. CI
+(``.ci/run``) passed on 8024ec6 from another fresh clone with an empty
+HOME in 660 s, beside the release run's synthesis and placement.
+
+Still open after the release: design review C35, C37 and C38, the mutant
+survivors 17, 93 and 95, and global route's .odb, whose bytes differ from
+run to run with the same figures (not traced).

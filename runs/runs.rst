@@ -219,7 +219,7 @@ run that decided something is in this folder.
      - 0 router violations
      - 1.196 final
      - power_1_1.rst section 8; 67.73 mW; clk_core skew 0.521 ns (project clock check)
-   * - release_1_1
+   * - release_1_1_advanced
      - b8331cd (make signoff from a fresh clone in another folder), advanced to 6506ac6 and a9229ba before stepping B was built and to 1041cdc before its sign-off (stepping B's flow, stepping-b-power and signoff/pending only)
      - GDS and sign-off of both revisions (stepping A SIGNOFF PASS, 29 checks; stepping B SIGNOFF OPEN, 26 checks, with power, ir and goals open as the locked limits name a run that its bench does not have), project checks, strict antenna deck, GDS XOR, --release
      - +0.012 (sign-off)
@@ -229,3 +229,13 @@ run that decided something is in this folder.
      - clean (sign-off drc)
      - 1.196 final
      - power_1_1.rst section 10; 67.73 mW (stepping B 67.64, make stepping-b-power); every stage database compared byte for byte that of gates_2cf873d, but for global route's .odb (same figures, bytes differ)
+   * - release_1_1
+     - 8024ec6 (make signoff from a fresh clone in another folder, never advanced; the release commit)
+     - GDS and sign-off of both revisions under the corrected limits (stepping A SIGNOFF PASS, 29 checks; stepping B SIGNOFF PASS, 29 checks), --release of both, project checks, strict antenna deck, GDS XOR, make views
+     - +0.012 (sign-off)
+     - 0 (sign-off)
+     - +0.043 fast (sign-off)
+     - 0
+     - clean (sign-off drc)
+     - 1.196 final
+     - power_1_1.rst section 11; 67.73 mW, stepping B 67.64 mW on its own workload run; every stepping A database but global route's .odb (same figures, bytes differ as before), stepping A's GDS (KLayout diff), and stepping B's netlist, .odb and DEF equal those of release_1_1_advanced

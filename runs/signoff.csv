@@ -22,6 +22,7 @@ ulmod_b,exceptions,26
 ulmod_b,hold_slack_ns,0.043374
 ulmod_b,max_delays_ns,49.3
 ulmod_b,period_ns,9.3
+ulmod_b,power_mw,67.6433
 ulmod_b,setup_slack_ns,0.012424
 ulmod_b,synth_cells,63004
 ulmod_b,timed_endpoints,40990

@@ -21,11 +21,10 @@ its own chapter in doc/units/. The design review is
 ## Targets and results
 
 The targets of the specification are given with the figures of release
-1.1 and of release 1.0. The release 1.1 column is the layout that one
-`make signoff` built from a fresh clone of b8331cd (runs/power_1_1.rst
-section 10), with stepping B's power from its own sign-off power check
-under the block's corrected limits on that layout (section 11).
-Release 1.0 is commit fb63a46 (runs/release_1_0.rst).
+1.1 and of release 1.0. Release 1.1 is commit 8024ec6: one `make signoff`
+from a fresh clone of it, never advanced, built and signed off both
+revisions (runs/power_1_1.rst section 11). Release 1.0 is commit fb63a46
+(runs/release_1_0.rst).
 
 | Target | Specification | Release 1.1 | Release 1.0 | Run |
 |---|---|---|---|---|
@@ -42,7 +41,7 @@ Release 1.0 is commit fb63a46 (runs/release_1_0.rst).
 | Coverage | 90% lines and branches | 95.6% lines, 92.1% branches | the same | sign-off coverage |
 | Insertion delay, skew | 2.7 ns, 0.6 ns | clk_core 2.630 ns max, skew 0.521 ns; clk_sample 1.417 ns, 0.203 ns | 2.515 and 0.398 ns; 1.385 and 0.089 ns | project clock check, slow corner, with the SRAM clock pins |
 | Spare cells | 3% of cell area, 60 um reach | 3.26%, 52.7 um | 3.33%, 51.1 um | project spare check |
-| Workload power | 70.0 mW at most (from release 1.1) | 67.73 mW; stepping B 67.64 mW | 93.52 mW | sign-off power; runs/power_1_1.rst |
+| Workload power | 70.0 mW at most (from release 1.1) | 67.73 mW; stepping B 67.64 mW on its own workload run | 93.52 mW | sign-off power; runs/power_1_1.rst |
 | Static IR drop | 3% per rail | 0.077% (0.925 mV) | 0.113% (1.354 mV) | sign-off ir |
 | Routing, DRC and LVS | clean | clean | clean | sign-off routing, drc, lvs |
 | RTL equivalence | every register shown equal | 7 of 7 items; 83 of 24,284 compare points by 20,000 random cycles | 7 of 7; 89 of 24,284 | sign-off rtl |
@@ -53,27 +52,49 @@ Release 1.0 is commit fb63a46 (runs/release_1_0.rst).
 ## Status
 
 Release 1.1 takes the workload power from 93.52 to 67.73 mW, under the
-goal of 70.0 mW, with every other target of the specification held. On
-the layout of its release run (runs/power_1_1.rst section 10) stepping A
-has SIGNOFF PASS, also with `--release`. The block's limits named stepping
-A's workload run, test=workload, which stepping B's bench calls
-test=stepping_b_workload, so stepping B's power and ir checks could not
-run there. The limits now name no workload run, and sign-off takes the
-run of each bench whose name holds workload: on the same layout, stepping
-B's power check read 67.64 mW on test=stepping_b_workload, its ir check
-passed (0.925 mV) and its power goal passed (section 11). Stepping B's
-full sign-off under these limits is the next release run's.
+goal of 70.0 mW, with every other target of the specification held. One
+`make -j2 signoff JOBS=8 SIGNOFF_FLAGS=--record` from a fresh clone of
+8024ec6 in /var/tmp/rel16/p/q/ulm11 (four folders deep, against the
+working checkout's two), with build/ linked to the new, empty cache folder
+/var/cache/ulmod-rel16, rebuilt both revisions from the sources in 3 hours
+15 minutes, and gave:
 
-Closed in release 1.1: the workload power goal and release 1.0's open
-antenna item (the strict deck marks no gate). Stepping B's first stage
-now follows the content of stepping A's final database (C39). Still open:
+- ulmod (stepping A): SIGNOFF PASS, 29 checks passed; `--release` SIGNOFF
+  PASS, 30 passed (record 16 of 16). Workload power 67.732 mW on
+  test=workload.
+- ulmod_b (stepping B): SIGNOFF PASS, 29 checks passed; `--release`
+  SIGNOFF PASS, 30 passed (record 16 of 16). Workload power 67.643 mW on its own workload run,
+  test=stepping_b_workload, and the power goal passes; no cell added,
+  removed, resized or moved.
+- Both: setup +0.012 ns (slow), hold +0.043 ns (fast), static drop 0.925 mV
+  (0.077%).
+- The project's checks on stepping A's layout passed: four-state reset
+  simulation, scan shift through all 16 chains, clock insertion and skew at
+  both corners (clk_core 2.630 ns and 0.521 ns slow, 1.093 and 0.194 ns
+  fast), spare cells (3.26%, 52.7 um) and TopMetal2. The GDS XOR below
+  Metal1 found 0 differences on 10 layers, and the strict antenna deck
+  marked no gate. `make views` wrote every view of both revisions from the
+  same build, and CI passed on 8024ec6 (660 s).
+
+The block's limits name no workload run, so sign-off takes the run of each
+bench whose name holds workload; stepping B's power, drop and power goal
+are signed off from its own bench. signoff/pending is empty. The lock
+check is not applicable in the release folder, which has no lock beside
+it; in the working checkout `signoff lock` passes. Stepping B's first
+stage follows the content of stepping A's final database and DEF (C39).
+
+Closed in release 1.1: the workload power goal on both steppings, release
+1.0's open antenna item (the strict deck marks no gate) and C39. Still
+open:
 
 - design review C35 (fork pads overshoot up to about 0.1 ns), C37 (nets
   that stepping B's route frees are not timed before sign-off) and C38
   (the arrival window is printed, not enforced, and leaves out the SRAM
   clock pins);
 - mutant survivors 17, 93 and 95, listed as misses in the verification
-  plan.
+  plan;
+- global route's .odb differs in its bytes between runs with the same
+  figures (not traced; every later stage's database is byte-identical).
 
 The power comes from the clock. Synthesis gives every set of at least 4
 registers with one load enable its own clock gate (156 gates on 4,900
@@ -177,10 +198,11 @@ neither is the placement report with its trial global route (`make place`
 writes it). The flow and the checks that need no layout run side by side.
 From a fresh clone with an empty HOME on this machine, CI took 17 minutes
 at 78892e4 (1,011 s, beside a sign-off flow's placement), 22 minutes at
-9319226 (1,331 s, beside a sign-off run of 8 jobs) and 20 minutes at
-69a2373 (1,218 s, beside the release run's clock tree and global route)
-and 19 minutes at 1041cdc (1,157 s, beside release 1.1's sign-off runs),
-against its aim of 20 minutes.
+9319226 (1,331 s, beside a sign-off run of 8 jobs), 20 minutes at
+69a2373 (1,218 s, beside the release run's clock tree and global route),
+19 minutes at 1041cdc (1,157 s, beside sign-off runs) and 11 minutes at
+8024ec6 (660 s, beside release 1.1's synthesis and placement), against
+its aim of 20 minutes.
 
 `make signoff` builds both revisions from the sources and judges them. For
 stepping A it runs the flow to GDS (synthesis, floorplan, placement with
@@ -198,11 +220,11 @@ content of stepping A's final database or DEF changes. Every step runs even when
 fails, and the target fails if any does. Stepping B is built while
 stepping A's sign-off runs, and the project's checks run beside stepping
 B's sign-off. On this machine, in the release run of release 1.1,
-synthesis to stepping A's GDS took 1 hour 44 minutes with the back end on
-12 threads, stepping A's sign-off 39 minutes and stepping B's build 23
-minutes (beside it, two route rounds), and stepping B's sign-off 43
-minutes, 3 hours 8 minutes in all. In the release run of
-fb63a46 the same steps took 1 hour 54, 44, 21 and 40 minutes. Synthesis
+synthesis to stepping A's GDS took 1 hour 52 minutes with the back end on
+12 threads, stepping A's sign-off 41 minutes and stepping B's build 21
+minutes (beside it), and stepping B's sign-off 41 minutes, 3 hours 15
+minutes in all. In the release run of fb63a46 the same steps took 1 hour
+54, 44, 21 and 40 minutes. Synthesis
 maps under `env -i` with yosys taken from /usr/local/bin, /usr/bin or /bin.
 
 `make views` writes the hand-off views of both revisions into build/views:
