@@ -104,7 +104,9 @@
       "+test=twiddle_pause",
       "+test=reset_core",
       "+test=reset_sample",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=sample_reset_phase",
+      "+test=twiddle_overrun"
     ]
   },
   "spec": "doc/spec.rst",

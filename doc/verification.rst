@@ -150,16 +150,38 @@ minimum of interface 9.3, 130.2 ns.
        packets, released together, with rst_sample_n later and with
        rst_sample_n earlier. The last start is as in reset_core.
      - DR8, review case 1
+   * - sample_reset_phase
+     - rst_sample_n alone, released 66 times during one transmission of
+       100-PRB PUSCH, in 1 ns steps over two clk_sample periods, so the
+       releases meet each of the seven positions of the write-slot cadence.
+       The first release is 185 ps after the clk_core edge of an even slot.
+       At the first sample clk_sample rises 2,407 ps after a clk_core edge,
+       a phase at which the FIFO read side would start one clk_sample edge
+       late if writes resumed on an odd slot (section 7 of the output unit's
+       document). Every word after each restart is checked on the timing of
+       the first start.
+     - DR8
+   * - twiddle_overrun
+     - Two starts, separated by a core reset, with full data symbols in
+       their own periods and tables of the unused half that pause a DFT past
+       the end of its period. At 1,152 points, twelve gapless tables of 768
+       to 1,152 points follow each other from cycle 1,801 of period 7. At
+       1,200 points, one table starts at cycle 1,301 of period 2, and each
+       payload word follows 20 idle cycles. err_flags[0] must rise at the
+       end of that period, the symbol of the late DFT must be sent as zeros
+       and every later symbol must be exact.
+     - DR3
 
 3.1 Reset runs
 --------------
 
-Each reset run places its timed resets at seven consecutive cycles of the
-pattern of seven clk_core and two clk_sample cycles, so every position of a
-pointer transfer between the clocks is met. A timed reset is placed between
-the data packets of its subframe, so that the source has no packet to finish
-after it. Four of them fall inside the mapping pass, which takes the first
-1,033 cycles of a period. They are listed in the following table.
+The runs reset_core, reset_sample and reset_both place their timed resets
+at seven consecutive cycles of the pattern of seven clk_core and two
+clk_sample cycles, so every position of a pointer transfer between the
+clocks is met. A timed reset is placed between the data packets of its
+subframe, so that the source has no packet to finish after it. Four of them
+fall inside the mapping pass, which takes the first 1,033 cycles of a
+period. They are listed in the following table.
 
 ============= ====== ===== =================================================
 Run           Period Cycle Work at the reset
@@ -200,7 +222,7 @@ stepping B runs them on the patched copy that ``make stepping-b-src`` makes.
    * - Run
      - Content
    * - stepping_b_*
-     - The eleven runs of section 3, with the expected words taken from the
+     - The thirteen runs of section 3, with the expected words taken from the
        model's stepping B.
    * - stepping_b_direct
      - Pass outputs between a quarter and a half of full scale, so that the

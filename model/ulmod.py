@@ -120,6 +120,7 @@ def run(scenario, stepping='a'):
                           {'half': 1, 'size': 48, 'words': [...]}],
              'data': [array, ...],          # data packets in stream order, (M, 2)
              'late': [1],                   # packet indices that arrive late
+             'overrun': [6],                # data symbols whose DFT misses its period
              'strobe': 0},                  # cycles from nominal, 'missing',
                                             # or ('double', first, second)
             ...]}
@@ -179,6 +180,7 @@ def run(scenario, stepping='a'):
         cfg = subframe.get('cfg')
         data = list(subframe.get('data', []))
         late = set(subframe.get('late', []))
+        overrun = set(subframe.get('overrun', []))
         if cfg is not None:
             cfg = sched.full_cfg(cfg)
             if not sched.cfg_accepted(cfg):
@@ -218,7 +220,7 @@ def run(scenario, stepping='a'):
             if symbol in packet_of:
                 number = packet_of[symbol]
                 present = number < len(data)
-                good = (present and number not in late
+                good = (present and number not in late and symbol not in overrun
                         and len(data[number]) == 12 * cfg['n_prb'])
                 if kind == 'data' and good:
                     samples = np.asarray(data[number], dtype=np.int64)

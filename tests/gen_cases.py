@@ -411,26 +411,30 @@ class Epoch:
 
     def add(self, cfg, data=None, twiddles=(), strobe=0, late=(), policy="timely", lead=64,
             late_by=200, config_offer=None, config_user=None, config_split=None, config_hold=None,
-            offers=None, extras=()):
+            offers=None, extras=(), overrun=()):
         """Add a subframe.
 
         Twiddles are the model's dicts with optional placement keys: 'after'
         moves the packet behind another packet, given as ('start',) or
         (subframe, data packet number, -1 for the SUBFRAME packet); 'offer'
-        is its first cycle; 'stream_half' is the half written on the stream
-        when the model is told another (the contents alone decide the output);
-        'span' is (probe, reference, low, high) for a span probe on the packet.
+        is its first cycle; 'spacing' offers each payload word that many
+        idle cycles after the word before, counted from 'offer';
+        'stream_half' is the half written on the stream when the model is
+        told another (the contents alone decide the output); 'span' is
+        (probe, reference, low, high) for a span probe on the packet.
         config_split is (beats, cycle): the SUBFRAME packet stops after that
         many beats and goes on from that cycle. extras are (place, beats,
         flags) packets that the model does not see, whose only effect is
         to set those flags, with an optional fourth item for their first cycle.
+        overrun lists the data symbols whose DFT the stream's timing makes
+        miss its period, which the model sends as zeros.
         """
         model_twiddles = []
         for twiddle in twiddles:
             model_twiddles.append({key: value for key, value in twiddle.items()
                                    if key in ("half", "n_prb", "size", "words")})
         self.subframes.append({"cfg": cfg, "twiddles": model_twiddles, "data": list(data or []),
-                               "late": list(late), "strobe": strobe})
+                               "late": list(late), "overrun": list(overrun), "strobe": strobe})
         self.hints.append({"twiddles": list(twiddles), "policy": policy, "lead": lead,
                            "late_by": late_by, "config_offer": config_offer,
                            "config_user": config_user, "config_split": config_split,
@@ -570,7 +574,13 @@ class Epoch:
         self.case.deadline(self.start(index) - PACKET_MARGIN)
         if "span" in hint:
             self.case.span(*hint["span"])
-        self.twiddle_entry[(index, number)] = self.case.beats(packet)
+        if "spacing" in hint:
+            self.twiddle_entry[(index, number)] = self.case.beats(packet[:1])
+            for word, beat in enumerate(packet[1:], start=1):
+                self.case.not_before(hint["offer"] + word * (hint["spacing"] + 1))
+                self.case.beats([beat])
+        else:
+            self.twiddle_entry[(index, number)] = self.case.beats(packet)
 
     def strobes(self, first=None, keep=None, exact=False):
         """Strobe events at the model's cycles. first reuses an event already
@@ -1147,6 +1157,67 @@ def run_twiddle_pause():
     return case
 
 
+def overrun_epoch(case, rng, first_strobe, cfg, tables, overrun):
+    """Full data symbols in their own periods, with tables of the other half
+    that pause a DFT past the end of its period."""
+    epoch = Epoch(case, first_strobe=first_strobe)
+    epoch.add(cfg, symbol_data(rng, cfg, 12, ["qpsk", "qam16"]), [{"half": 0, "n_prb": cfg["n_prb"]}],
+              overrun=overrun)
+    epoch.add(None, twiddles=tables)
+    epoch.run_model()
+    epoch.strobes()
+    epoch.place()
+    assert epoch.result["err_flags"] == 1 << 0
+    return epoch
+
+
+def run_twiddle_overrun():
+    case = Case("twiddle_overrun", "DFTs paused past their period by gapless and by gapped table writes")
+    rng = np.random.default_rng(1010)
+    case.phase_ps = 4190
+    timeline = Timeline(case)
+
+    # Twelve gapless tables of half 1, back to back from cycle 1,801 of
+    # period 7, pause the DFT of symbol 6 for about 2,850 cycles
+    case.section(0)
+    sizes = [1080, 768, 1152, 1152, 864, 864, 864, 1080, 864, 768, 768, 960]
+    tables = [{"half": 1, "n_prb": size // 12, "after": (0, 6)} for size in sizes]
+    tables[0]["offer"] = period_start(389, 0, 7) + 1801
+    cfg = base_config(n_prb=96, prb_start0=3, prb_start1=1, level_data=5, level_dmrs=1, cell_id=77,
+                      subframe=4, group_hop=1)
+    gapless = overrun_epoch(case, rng, 389, cfg, tables, [6])
+    expected = gapless.flags()
+    case.allow(0, expected)
+    case.flags(gapless.start(0, 8) - 100, 0)
+    case.flags(gapless.start(0, 8) + 8, expected)
+    cycle, offset, assert_ps = timeline.place(output_end(gapless, 0, 14), 0, rng)
+    case.flags(cycle - 20, expected)
+    handle = case.reset(RESET_CORE, RESET_MIN_PS, offset, CORE_RESET_TAIL, cycle=cycle)
+    timeline.release(assert_ps + RESET_MIN_PS)
+    limit = int((cycle - 389 - FIRST_WINDOW[0]) / SAMPLE_CORE_RATIO) + 64
+    transmission(case, gapless, limit_words=limit, cut=handle)
+
+    # One table of half 1 from cycle 1,301 of period 2, each payload word 20
+    # idle cycles after the one before, pauses the DFT of symbol 1 for 6,300
+    # cycles and ends before period 3
+    case.section(1)
+    table = {"half": 1, "n_prb": 100, "after": (0, 2), "offer": period_start(401, 0, 2) + 1301,
+             "spacing": 20}
+    cfg = base_config(n_prb=100, level_data=5, level_dmrs=1, cell_id=78, subframe=5, seq_hop=1)
+    gapped = overrun_epoch(case, rng, 401, cfg, [table], [1])
+    case.stop()
+    expected = gapped.flags()
+    case.allow(0, expected)
+    case.flags(gapped.start(0, 3) - 100, 0)
+    case.flags(gapped.start(0, 3) + 8, expected)
+    transmission(case, gapped, limit_words=SUBFRAME_SAMPLES)
+    end = output_end(gapped, 0, 14)
+    case.flags(end, expected)
+    case.end(end)
+    case.watchdog = timeline.epoch_edge + end + 20000
+    return case
+
+
 # -----------------------------------------------------------------------------
 # Reset runs
 # -----------------------------------------------------------------------------
@@ -1363,6 +1434,47 @@ def sample_resets(case, rng, timeline):
     return case
 
 
+def run_sample_reset_phase():
+    case = Case("sample_reset_phase", "rst_sample_n alone at the minimum length, released in 1 ns "
+                                      "steps over two clk_sample periods")
+    rng = np.random.default_rng(1111)
+
+    # With the strobe in cycle 401, the first sample leaves 2,407 ps after
+    # the clk_core edge of cycle 24,093
+    case.phase_ps = 30307
+    first = 401
+    epoch = Epoch(case, first_strobe=first)
+    cfg = base_config(n_prb=100, shorten=1, level_data=5, level_dmrs=1, cell_id=33, subframe=7)
+    epoch.add(cfg, symbol_data(rng, cfg, 11, ["qpsk", "qam16"]), [{"half": 0, "n_prb": 100}])
+    epoch.run_model()
+    epoch.strobes()
+    epoch.place()
+    case.stop()
+
+    # Releases 1 ns apart, the first 185 ps after the edge of an even write
+    # slot. Trials are 48 clk_sample cycles apart, so each release keeps its
+    # phase to both clocks and to the slot cadence.
+    origin = tx_origin(first)
+    resets = []
+    for number in range(66):
+        delay = 185 + 1000 * number
+        release = origin + 1505 + 168 * number + delay // CORE_PS
+        offset = delay % CORE_PS
+        resets.append(case.reset(RESET_SAMPLE, RESET_MIN_PS, offset, NO_TAIL, cycle=release - 15))
+
+    words_end = int((release - first - FIRST_WINDOW[0]) / SAMPLE_CORE_RATIO) + 100
+    shared = transmission(case, epoch, limit_words=words_end, cut=resets[0])
+    for number, handle in enumerate(resets):
+        cut = resets[number + 1] if number + 1 < len(resets) else None
+        case.segment(epoch.strobe_events[0], None, FIRST_WINDOW, fresh=False, cut=cut, share=shared,
+                     inherit=True, rise=(handle, SAMPLE_RESTART[0], SAMPLE_RESTART[1]))
+    case.allow(0, 0)
+    end = first + int(FIRST_WINDOW[1]) + int(words_end * SAMPLE_CORE_RATIO) + 200
+    case.flags(end - 10, 0)
+    finish(case, end)
+    return case
+
+
 # -----------------------------------------------------------------------------
 # Stepping B
 # -----------------------------------------------------------------------------
@@ -1492,6 +1604,8 @@ RUNS = {
     "reset_core": lambda: run_resets("reset_core", RESET_CORE, 2210, 801),
     "reset_sample": lambda: run_resets("reset_sample", RESET_SAMPLE, 6480, 802),
     "reset_both": lambda: run_resets("reset_both", RESET_BOTH, 8120, 803),
+    "sample_reset_phase": run_sample_reset_phase,
+    "twiddle_overrun": run_twiddle_overrun,
 }
 
 # Runs of one stepping only
