@@ -14,6 +14,7 @@ module ulmod_fifo #(
   input  logic        sample_rst_n,
   input  logic        scan_mode,
   input  logic        wr_en,
+  input  logic        wr_even,
   input  logic [31:0] wr_data,
   output logic        err_fifo,
   output logic [31:0] fe_iq,
@@ -59,6 +60,8 @@ module ulmod_fifo #(
   logic [PTR_BITS-1:0] wr_ptr_next;
   logic [PTR_BITS-1:0] rd_ptr_seen;
   logic                write_clear;
+  logic                aligned;
+  logic                accept;
   logic                full;
   logic                write;
   logic                overrun;
@@ -100,8 +103,12 @@ module ulmod_fifo #(
   assign rd_ptr_seen = from_gray(rd_gray_held);
   assign full        = (wr_ptr[ADDR_BITS] != rd_ptr_seen[ADDR_BITS])
                      & (wr_ptr[ADDR_BITS-1:0] == rd_ptr_seen[ADDR_BITS-1:0]);
-  assign write       = wr_en & ~write_clear & ~full;
-  assign overrun     = wr_en & ~write_clear & full;
+  // After a clear the first word taken is one of an even slot, as the first
+  // word of a transmission is, so that the read side's start threshold is
+  // met at the same point of the slot cadence as at a first start
+  assign accept      = wr_en & ~write_clear & (aligned | wr_even);
+  assign write       = accept & ~full;
+  assign overrun     = accept & full;
   assign wr_ptr_next = wr_ptr + PTR_BITS'(1);
 
   // The synchronized read pointer is registered once more, so that a read
@@ -112,12 +119,17 @@ module ulmod_fifo #(
       wr_ptr       <= '0;
       wr_gray      <= '0;
       rd_gray_held <= '0;
+      aligned      <= 1'b0;
     end else if (write_clear) begin
       wr_ptr       <= '0;
       wr_gray      <= '0;
       rd_gray_held <= '0;
+      aligned      <= 1'b0;
     end else begin
       rd_gray_held <= rd_gray_sync;
+      if (accept) begin
+        aligned <= 1'b1;
+      end
       if (write) begin
         wr_ptr  <= wr_ptr_next;
         wr_gray <= to_gray(wr_ptr_next);

@@ -7,15 +7,18 @@ module ulmod_tx_rotator (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               in_valid,
+  input  logic               in_even,
   input  logic signed [15:0] in_real,
   input  logic signed [15:0] in_imag,
   input  logic signed [17:0] cosine,
   input  logic signed [17:0] sine,
   output logic               out_valid,
+  output logic               out_even,
   output logic [31:0]        out_sample
 );
 
   logic [6:1]         valid_q;
+  logic [6:1]         even_q;
   logic signed [15:0] real_q;
   logic signed [15:0] imag_q;
   logic signed [18:0] difference_q;
@@ -36,8 +39,10 @@ module ulmod_tx_rotator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= '0;
+      even_q  <= '0;
     end else begin
       valid_q <= {valid_q[5:1], in_valid};
+      even_q  <= {even_q[5:1], in_even};
     end
   end
 
@@ -116,9 +121,11 @@ module ulmod_tx_rotator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
+      out_even   <= 1'b0;
       out_sample <= '0;
     end else begin
       out_valid <= valid_q[6];
+      out_even  <= even_q[6];
       if (valid_q[6]) begin
         out_sample <= {saturate(real_sum[35:16]), saturate(imag_sum[35:16])};
       end

@@ -20,6 +20,7 @@ module ulmod_tx_sequencer
   output logic        item_first,
   output logic        item_data,
   output logic        item_half,
+  output logic        item_even,
   output logic        reload,
   output logic        reload_cp_long,
   output logic [6:0]  reload_steps
@@ -33,7 +34,7 @@ module ulmod_tx_sequencer
   localparam logic [10:0] LONG_START = 11'(FFT_SIZE - CP_LONG);
   localparam logic [10:0] SHORT_START = 11'(FFT_SIZE - CP_SHORT);
 
-  // Cadence, slots at counts 0 and 3
+  // Cadence, slots at counts 0 (even) and 3 (odd)
   logic       cadence_on;
   logic [2:0] cadence;
   logic       slot;
@@ -218,6 +219,7 @@ module ulmod_tx_sequencer
       item_first  <= 1'b0;
       item_data   <= 1'b0;
       item_half   <= 1'b0;
+      item_even   <= 1'b0;
       rd_en       <= 1'b0;
       rd_buf      <= 2'd0;
       rd_addr     <= 10'd0;
@@ -227,6 +229,7 @@ module ulmod_tx_sequencer
       item_first  <= first;
       item_data   <= symbol_data & emit_sample;
       item_half   <= index[0];
+      item_even   <= (cadence == 3'd0);
       rd_en       <= read;
       if (read) begin
         rd_buf  <= symbol_buf;

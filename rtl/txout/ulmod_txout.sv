@@ -54,6 +54,7 @@ module ulmod_txout
   logic        item_first;
   logic        item_data;
   logic        item_half;
+  logic        item_even;
   logic        reload;
   logic        reload_cp_long;
   logic [6:0]  reload_steps;
@@ -77,6 +78,7 @@ module ulmod_txout
     .item_first     (item_first),
     .item_data      (item_data),
     .item_half      (item_half),
+    .item_even      (item_even),
     .reload         (reload),
     .reload_cp_long (reload_cp_long),
     .reload_steps   (reload_steps)
@@ -86,24 +88,25 @@ module ulmod_txout
   // Item delay to the cycle that the read data arrives
   // --------------------------------------------------------------------------
 
-  logic [4:0] item_q [2];
+  logic [5:0] item_q [2];
   logic       slot_valid;
   logic       slot_sample;
   logic       slot_first;
   logic       slot_data;
   logic       slot_half;
+  logic       slot_even;
 
   always_ff @(posedge clk_core or negedge core_local_rst_n) begin
     if (!core_local_rst_n) begin
       item_q[0] <= '0;
       item_q[1] <= '0;
     end else begin
-      item_q[0] <= {item_valid, item_sample, item_first, item_data, item_half};
+      item_q[0] <= {item_valid, item_sample, item_first, item_data, item_half, item_even};
       item_q[1] <= item_q[0];
     end
   end
 
-  assign {slot_valid, slot_sample, slot_first, slot_data, slot_half} = item_q[1];
+  assign {slot_valid, slot_sample, slot_first, slot_data, slot_half, slot_even} = item_q[1];
 
   // --------------------------------------------------------------------------
   // Sample and phasor for the rotation
@@ -112,16 +115,19 @@ module ulmod_txout
   logic signed [15:0] sample_real;
   logic signed [15:0] sample_imag;
   logic               sample_valid;
+  logic               sample_even;
   logic signed [17:0] cosine;
   logic signed [17:0] sine;
 
   always_ff @(posedge clk_core or negedge core_local_rst_n) begin
     if (!core_local_rst_n) begin
       sample_valid <= 1'b0;
+      sample_even  <= 1'b0;
       sample_real  <= '0;
       sample_imag  <= '0;
     end else begin
       sample_valid <= slot_valid;
+      sample_even  <= slot_even;
       if (slot_valid) begin
         if (!slot_data) begin
           sample_real <= '0;
@@ -154,17 +160,20 @@ module ulmod_txout
   // --------------------------------------------------------------------------
 
   logic        rotated_valid;
+  logic        rotated_even;
   logic [31:0] rotated;
 
   ulmod_tx_rotator u_rotator (
     .clk        (clk_core),
     .rst_n      (core_local_rst_n),
     .in_valid   (sample_valid),
+    .in_even    (sample_even),
     .in_real    (sample_real),
     .in_imag    (sample_imag),
     .cosine     (cosine),
     .sine       (sine),
     .out_valid  (rotated_valid),
+    .out_even   (rotated_even),
     .out_sample (rotated)
   );
 
@@ -181,6 +190,7 @@ module ulmod_txout
     .sample_rst_n (sample_local_rst_n),
     .scan_mode    (scan_mode),
     .wr_en        (rotated_valid),
+    .wr_even      (rotated_even),
     .wr_data      (rotated),
     .err_fifo     (err_fifo),
     .fe_iq        (fe_iq),

@@ -71,6 +71,16 @@ for kind in core sample both; do
   run "reset_${kind}_long" pass $basic +phase_ps=19000 +reset=$kind +reset_symbol=8 +reset_len_ps=3000000
 done
 
+# Sample resets of minimum length, 66 in a run, released 1 ns apart over two
+# clk_sample periods. At this clock phase a restart whose writes resume half
+# a cycle off the cadence of a first start leaves the read side one edge
+# out. Each start delay puts the cadence at another of its seven positions
+# against clk_sample.
+for delay in 0 1 2 3 4 5 6; do
+  run "sample_reset_phase_$delay" pass $basic +core_edge_ps=1000 +sample_edge_ps=26657 +start_delay=$delay \
+    +reset=sample +reset_symbol=8 +reset_offset_ps=186185 +reset_count=66 +reset_step_ps=1000
+done
+
 # Sample clock fast (underrun) and slow (overrun): err_fifo must rise
 run underrun pass $basic +sample_ps=32400 +expect_fifo_error=1
 run overrun pass $basic +sample_ps=32700 +expect_fifo_error=1

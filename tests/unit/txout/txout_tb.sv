@@ -10,6 +10,7 @@ module txout_tb;
 
   localparam int CORE_PS      = 9300;
   localparam int SAMPLE_PS    = 32550;
+  localparam int CADENCE_PS   = 7 * CORE_PS;
   localparam int RESET_MIN_PS = 4 * SAMPLE_PS;
   localparam int MAX_SYMBOLS  = 40;
   localparam int MAX_WORDS    = MAX_SYMBOLS * 1024;
@@ -23,16 +24,27 @@ module txout_tb;
   localparam int LATENCY_MIN = 6170;
   localparam int LATENCY_MAX = 6205;
 
+  // Restart after rst_sample_n alone rises, clk_sample cycles
+  localparam int RESUME_MIN = 15;
+  localparam int RESUME_MAX = 21;
+
+  // Repeated resets are this many cadences apart, plus the step
+  localparam int RESET_GAP_CADENCES = 100;
+
   // --------------------------------------------------------------------------
   // Run options
   // --------------------------------------------------------------------------
 
   string dir;
+  int    core_edge_ps;
   int    phase_ps;
   string reset_kind;
   int    reset_symbol;
   int    reset_offset_ps;
   int    reset_len_ps;
+  int    reset_count;
+  int    reset_step_ps;
+  int    start_delay;
   int    flush_symbol;
   int    flush_offset;
   int    corrupt;
@@ -66,17 +78,32 @@ module txout_tb;
   logic core_rst_n;
   logic sample_rst_n;
 
+  // Rising edges of clk_core at core_edge_ps + CORE_PS c
   initial begin
-    forever #(CORE_PS / 2) clk_core = ~clk_core;
+    if (!$value$plusargs("core_edge_ps=%d", core_edge_ps)) begin
+      core_edge_ps = CORE_PS / 2;
+    end
+    #(core_edge_ps);
+    forever begin
+      clk_core = 1'b1;
+      #(CORE_PS / 2);
+      clk_core = 1'b0;
+      #(CORE_PS / 2);
+    end
   end
 
-  // A sample clock off its nominal period forces an underrun or overrun
+  // Rising edges of clk_sample at phase_ps + sample_ps / 2 + sample_ps n.
+  // A sample clock off its nominal period forces an underrun or overrun.
   initial begin
+    int sample_edge_ps;
     if (!$value$plusargs("phase_ps=%d", phase_ps)) begin
       phase_ps = 0;
     end
     if (!$value$plusargs("sample_ps=%d", sample_ps)) begin
       sample_ps = SAMPLE_PS;
+    end
+    if ($value$plusargs("sample_edge_ps=%d", sample_edge_ps)) begin
+      phase_ps = sample_edge_ps - sample_ps / 2;
     end
     #(phase_ps);
     forever #(sample_ps / 2) clk_sample = ~clk_sample;
@@ -183,7 +210,10 @@ module txout_tb;
   longint flush_period = -1;
   longint restart_cycle = -1;
   int     restart_index = -1;
+  bit     reset_begun = 0;
   longint reset_time = -1;
+  int     resets_released = 0;
+  int     release_positions [7];
 
   // Periods follow the symbol count and are not moved by the shifts
   function automatic int period_length(input int index);
@@ -256,16 +286,27 @@ module txout_tb;
         restart_cycle <= cycle;
         restart_index <= sched_index;
       end
-      if (sched_index == reset_symbol && reset_time < 0) begin
-        reset_time <= $time + reset_offset_ps;
+      if (sched_index == reset_symbol && !reset_begun) begin
+        reset_begun <= 1'b1;
         fork
           begin
             #(reset_offset_ps);
-            if (reset_kind == "core" || reset_kind == "both") rst_core_n = 1'b0;
-            if (reset_kind == "sample" || reset_kind == "both") rst_sample_n = 1'b0;
-            #(reset_len_ps);
-            rst_core_n   = 1'b1;
-            rst_sample_n = 1'b1;
+            for (int k = 0; k < reset_count; k++) begin
+              // Each release lands reset_step_ps later in the write cadence
+              if (k > 0) begin
+                #(longint'(RESET_GAP_CADENCES) * CADENCE_PS + reset_step_ps - reset_len_ps);
+              end
+              reset_time = $time;
+              if (reset_kind == "core" || reset_kind == "both") rst_core_n = 1'b0;
+              if (reset_kind == "sample" || reset_kind == "both") rst_sample_n = 1'b0;
+              #(reset_len_ps);
+              release_positions[dut.u_sequencer.cadence]++;
+              $display("reset %0d released at %0t ps, cadence %0d, %0d ps after clk_core", k, $time,
+                       dut.u_sequencer.cadence, ($time - core_edge_ps) % CORE_PS);
+              rst_core_n   = 1'b1;
+              rst_sample_n = 1'b1;
+              resets_released++;
+            end
           end
         join_none
         if (reset_kind == "core" || reset_kind == "both") begin
@@ -325,8 +366,8 @@ module txout_tb;
   logic [31:0] window [MATCH_LEN];
   longint first_time = -1;
   longint restart_time = -1;
-  longint stop_time = -1;
-  int     stop_index = 0;
+  longint window_time = -1;
+  int     resumes_checked = 0;
   bit     sample_released_q = 0;
 
   // Slot numbers count from the cadence origin; word i is slot i + 136
@@ -366,13 +407,18 @@ module txout_tb;
     index++;
   endtask
 
+  // The first word after a sample reset must be the one due at its edge,
+  // counted from the first sample of the transmission
   task automatic search_word(input logic [31:0] word);
     int predicted;
     int found;
+    if (search_count == 0) begin
+      window_time = $time;
+    end
     window[search_count] = word;
     search_count++;
     if (search_count == MATCH_LEN) begin
-      predicted = stop_index + int'(($time - stop_time) / SAMPLE_PS) - MATCH_LEN;
+      predicted = int'((window_time - first_time) / SAMPLE_PS);
       found = -1;
       for (int k = predicted - 64; k <= predicted + 64; k++) begin
         bit same;
@@ -388,10 +434,14 @@ module txout_tb;
       if (found < 0) begin
         fail("stream after the sample reset matches no expected position");
       end else begin
-        $display("resumed at word %0d, predicted %0d", found, predicted);
+        $display("resumed at word %0d, due %0d", found, predicted);
+        if (found != predicted) begin
+          fail($sformatf("stream resumed at word %0d where word %0d is due", found, predicted));
+        end
         index     = found + MATCH_LEN;
         compared += MATCH_LEN;
       end
+      resumes_checked++;
       searching = 0;
     end
   endtask
@@ -430,9 +480,7 @@ module txout_tb;
         end else if ($time > reset_time + 5 * SAMPLE_PS) begin
           fail("fe_valid fell late after the reset");
         end
-        stopped    = 1;
-        stop_time  = $time;
-        stop_index = index;
+        stopped = 1;
         $display("FIGURE stop_after_reset_sample_cycles %0d", (longint'($time) - SAMPLE_PS / 2 - reset_time) / SAMPLE_PS);
       end
     end else begin
@@ -440,10 +488,14 @@ module txout_tb;
         started    = 1;
         first_time = $time;
       end else if (stopped) begin
-        stopped = 0;
-        $display("FIGURE resume_after_release_sample_cycles %0d",
-                 (longint'($time) - SAMPLE_PS / 2 - reset_time - reset_len_ps) / SAMPLE_PS);
+        longint resume_ps;
+        stopped   = 0;
+        resume_ps = longint'($time) - SAMPLE_PS / 2 - reset_time - reset_len_ps;
+        $display("FIGURE resume_after_release_sample_cycles %0d", resume_ps / SAMPLE_PS);
         if (reset_kind == "sample") begin
+          if (resume_ps < RESUME_MIN * SAMPLE_PS || resume_ps > RESUME_MAX * SAMPLE_PS) begin
+            fail($sformatf("stream restarted %0d ps after rst_sample_n rose", resume_ps));
+          end
           searching    = 1;
           search_count = 0;
         end else begin
@@ -475,7 +527,7 @@ module txout_tb;
     longint sample_edge;
     longint core_edge;
     sample_edge = seen_time - SAMPLE_PS / 2;
-    core_edge   = CORE_PS / 2 + (start + 1) * CORE_PS;
+    core_edge   = core_edge_ps + (start + 1) * CORE_PS;
     return int'((10 * (sample_edge - core_edge)) / CORE_PS);
   endfunction
 
@@ -488,6 +540,9 @@ module txout_tb;
     if (!$value$plusargs("reset_symbol=%d", reset_symbol)) reset_symbol = -1;
     if (!$value$plusargs("reset_offset_ps=%d", reset_offset_ps)) reset_offset_ps = 200000;
     if (!$value$plusargs("reset_len_ps=%d", reset_len_ps)) reset_len_ps = RESET_MIN_PS;
+    if (!$value$plusargs("reset_count=%d", reset_count)) reset_count = 1;
+    if (!$value$plusargs("reset_step_ps=%d", reset_step_ps)) reset_step_ps = 0;
+    if (!$value$plusargs("start_delay=%d", start_delay)) start_delay = 0;
     if (!$value$plusargs("flush_symbol=%d", flush_symbol)) flush_symbol = -2;
     if (!$value$plusargs("flush_offset=%d", flush_offset)) flush_offset = 3000;
     if (!$value$plusargs("corrupt=%d", corrupt)) corrupt = 0;
@@ -523,7 +578,7 @@ module txout_tb;
     wait (core_rst_n);
     repeat (40) @(posedge clk_core);
     sched_on    <= 1'b1;
-    next_period <= cycle + 5;
+    next_period <= cycle + 5 + start_delay;
 
     // Watchdog: every symbol plus one period
     fork
@@ -559,6 +614,22 @@ module txout_tb;
       end
       if (compared < total - 3 * 2208) begin
         fail($sformatf("only %0d words compared", compared));
+      end
+      if (reset_symbol >= 0 && resets_released != reset_count) begin
+        fail($sformatf("%0d of %0d resets released", resets_released, reset_count));
+      end
+      if (reset_kind == "sample" && resumes_checked != resets_released) begin
+        fail($sformatf("%0d restarts checked after %0d resets", resumes_checked, resets_released));
+      end
+      if (reset_count >= 7) begin
+        $display("FIGURE releases_by_cadence %0d %0d %0d %0d %0d %0d %0d", release_positions[0],
+                 release_positions[1], release_positions[2], release_positions[3],
+                 release_positions[4], release_positions[5], release_positions[6]);
+        for (int position = 0; position < 7; position++) begin
+          if (release_positions[position] == 0) begin
+            fail($sformatf("no release in cadence position %0d", position));
+          end
+        end
       end
       if (err_fifo) begin
         fail("err_fifo set");
