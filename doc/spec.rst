@@ -151,7 +151,7 @@ Field        Bits    Meaning
 active       1       enables the precoder and IFFT clock gates; txout sends zeros when low
 kind         2       none, PUSCH data, DMRS or SRS
 sym          4       symbol number in the subframe
-zero         1       data late or incomplete, sent as zeros
+zero         1       data late or incomplete, or DFT late, sent as zeros
 n_prb        7       PUSCH PRBs, DFT size 12 x n_prb
 prb_start    7       first PRB of this slot after slot hopping
 tw_half      1       twiddle-table half used by the DFT
@@ -175,8 +175,8 @@ buffers rotate by the following rules, and the RTL asserts each one.
 
 * The precoder buffer that receives symbol *s* + 1 is the one that the DFT of
   *s* - 1 used as scratch and did not end in. It is free from about cycle
-  7,100 of the period before, so the stream has more than one period for
-  1,200 beats.
+  7,100 of the period before when no TWIDDLE write pauses that DFT, so the
+  stream has more than one period for 1,200 beats.
 * The DFT of *s* uses as scratch the buffer where the DFT of *s* - 1 ended, and
   starts only once the mapping pass of *s* - 1 has read it out.
 * The mapping pass of *s* writes the IFFT buffer that the transform of *s* - 1

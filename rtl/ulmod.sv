@@ -83,6 +83,7 @@ module ulmod
   logic        flush;
   logic        tx_start;
   logic        pre_start;
+  logic        pre_abort;
   logic        pre_done;
   logic [4:0]  pre_exponent;
   logic        map_rd_done;
@@ -175,6 +176,7 @@ module ulmod
     .desc_map      (desc_map),
     .desc_tx       (desc_tx),
     .pre_start     (pre_start),
+    .pre_abort     (pre_abort),
     .pre_done      (pre_done),
     .pre_exponent  (pre_exponent),
     .map_rd_done   (map_rd_done),
@@ -214,6 +216,7 @@ module ulmod
     .desc       (desc_pre),
     .start      (pre_start),
     .flush      (flush),
+    .abort      (pre_abort),
     .done       (pre_done),
     .exponent   (pre_exponent),
     .rd_en      (pre_rd_en),

@@ -56,7 +56,8 @@ scan_mode   in    1        the unit's reset follows ``rst_core_n`` while high
 desc        in    desc_t   ``n_prb``, ``tw_half``, ``pb_in``, ``pb_scr``, ``pb_end``,
                            sampled with ``start``
 start       in    1        one-cycle pulse, accepted only when idle
-flush       in    1        abort to idle
+flush       in    1        abort to idle, at a flush of the block
+abort       in    1        abort to idle, for a DFT still running at the end of its period
 done        out   1        one-cycle pulse in the cycle after the last write
 exponent    out   5        block exponent E, valid from ``done`` until the next ``start``
 rd_en       out   1        buffer read request
@@ -331,10 +332,12 @@ valid.
 ``start`` is accepted only when idle. It samples ``desc.n_prb``,
 ``desc.tw_half``, ``desc.pb_in``, ``desc.pb_scr`` and ``desc.pb_end``. ``done``
 is a one-cycle pulse in the cycle after the last write of the last pass, and
-``exponent`` stays valid until the next ``start``. ``flush`` returns the unit
-to idle at the next edge and clears every token of the pipeline. No read is
-issued in the flush cycle and no request of any kind after it, and there is no
-``done`` for the aborted DFT.
+``exponent`` stays valid until the next ``start``. ``flush`` and ``abort``
+each return the unit to idle at the next edge and clear every token of the
+pipeline. The scheduler raises ``abort`` in the last cycle of the period of a
+DFT that has not finished by then, which is never a cycle with ``done``. No
+read is issued in the cycle of either and no request of any kind after it, and
+there is no ``done`` for the aborted DFT.
 
 8. Implementation figures
 =========================

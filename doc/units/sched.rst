@@ -23,7 +23,7 @@ ulmod_sched_parser    packet parser, data symbol writer, twiddle writes
 ulmod_sched_config    pending and active configuration sets
 ulmod_sched_twiddle   half state, size decode, half release
 ulmod_sched_timing    period counter, strobe window, shift, flush, tx_start
-ulmod_sched_desc      descriptor pipeline, buffer rotation, precoder start
+ulmod_sched_desc      descriptor pipeline, buffer rotation, precoder start and abort
 ulmod_sched_active    descriptor active bit (stepping B change point)
 ulmod_sched_errors    sticky error flags
 ===================== =========================================================

@@ -13,6 +13,7 @@ module ulmod_precoder
   input  desc_t       desc,
   input  logic        start,
   input  logic        flush,
+  input  logic        abort,
   output logic        done,
   output logic [4:0]  exponent,
   output logic        rd_en,
@@ -43,6 +44,11 @@ module ulmod_precoder
     .scan_mode  (scan_mode),
     .rst_out_n  (rst_n)
   );
+
+  // A flush of the block, or an abort of a DFT that missed its period
+  logic stop;
+
+  assign stop = flush | abort;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -141,7 +147,7 @@ module ulmod_precoder
         end
       end
     endcase
-    if (flush) begin
+    if (stop) begin
       state_next = IDLE;
     end
   end
@@ -196,6 +202,7 @@ module ulmod_precoder
   end
 
   assign exponent = exponent_q;
+  // An abort comes only in a cycle without done, so done looks at flush alone
   assign done     = (state_q == RUN) && complete && last_pass && !flush;
 
   // --------------------------------------------------------------------------
@@ -267,13 +274,13 @@ module ulmod_precoder
   logic tick;
 
   assign running = (state_q == RUN);
-  assign run     = running && !tw_req && !flush;
+  assign run     = running && !tw_req && !stop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_d1_q <= 1'b0;
       tick     <= 1'b0;
-    end else if (flush) begin
+    end else if (stop) begin
       run_d1_q <= 1'b0;
       tick     <= 1'b0;
     end else begin
@@ -295,7 +302,7 @@ module ulmod_precoder
     .clk        (clk),
     .rst_n      (rst_n),
     .run        (run),
-    .clear      (flush),
+    .clear      (stop),
     .begin_pass (begin_pass),
     .radix      (radix_q),
     .first      (first_q),
@@ -323,7 +330,7 @@ module ulmod_precoder
     .clk             (clk),
     .rst_n           (rst_n),
     .run             (run),
-    .clear           (flush),
+    .clear           (stop),
     .begin_pass      (begin_pass),
     .radix           (radix_q),
     .first           (first_q),
@@ -355,7 +362,7 @@ module ulmod_precoder
     if (!rst_n) begin
       tag_valid_q  <= '0;
       pair_valid_q <= '0;
-    end else if (flush) begin
+    end else if (stop) begin
       tag_valid_q  <= '0;
       pair_valid_q <= '0;
     end else begin
@@ -392,7 +399,7 @@ module ulmod_precoder
     .clk        (clk),
     .rst_n      (rst_n),
     .tick       (tick),
-    .clear      (flush),
+    .clear      (stop),
     .radix      (radix_q),
     .fixed      (fixed_q),
     .fine       (fine_q),
@@ -425,7 +432,7 @@ module ulmod_precoder
     .clk         (clk),
     .rst_n       (rst_n),
     .tick        (tick),
-    .clear       (flush),
+    .clear       (stop),
     .fine        (fine_q),
     .tw_data     (tw_rd_data),
     .tw_quadrant (quadrant_q[1]),
@@ -445,7 +452,7 @@ module ulmod_precoder
     .clk         (clk),
     .rst_n       (rst_n),
     .tick        (tick),
-    .clear       (flush),
+    .clear       (stop),
     .begin_pass  (begin_pass),
     .first       (first_q),
     .radix       (radix_q),

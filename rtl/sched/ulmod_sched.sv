@@ -38,6 +38,7 @@ module ulmod_sched
   output desc_t       desc_tx,
 
   output logic        pre_start,
+  output logic        pre_abort,
   input  logic        pre_done,
   input  logic [4:0]  pre_exponent,
   input  logic        map_rd_done,
@@ -331,6 +332,7 @@ module ulmod_sched
     .desc_map       (desc_map),
     .desc_tx        (desc_tx),
     .pre_start      (pre_start),
+    .pre_abort      (pre_abort),
     .pre_done       (pre_done),
     .pre_exponent   (pre_exponent),
     .map_rd_done    (map_rd_done),

@@ -42,6 +42,7 @@ module ulmod_sched_desc
   output desc_t             desc_tx,
 
   output logic              pre_start,
+  output logic              pre_abort,
   input  logic              pre_done,
   input  logic [4:0]        pre_exponent,
   input  logic              map_rd_done,
@@ -255,6 +256,11 @@ module ulmod_sched_desc
 
   assign err_data = (grace_fail & (desc_pre.kind == KIND_DATA) & ~advance & ~flush)
                   | (advance & dft_late);
+
+  // A DFT still running at its period end is aborted there; its symbol is
+  // sent as zeros. The precoder's clock gate is open in this cycle, since
+  // dft_late implies desc_pre.active.
+  assign pre_abort = advance & dft_late & ~flush;
 
   // Early input may use the buffer that the DFT in flight will not end in
   logic busy;

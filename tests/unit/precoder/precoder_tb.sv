@@ -61,6 +61,7 @@ module precoder_tb;
     .desc       (desc),
     .start      (start),
     .flush      (flush),
+    .abort      (1'b0),
     .done       (done),
     .exponent   (exponent),
     .rd_en      (rd_en),

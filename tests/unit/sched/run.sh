@@ -16,7 +16,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
   tests/unit/sched/ulmod_sched_tb.sv > "$out/build.log" 2>&1
 
 status=0
-for test in basic shift strobe_errors pending release reset_recovery data_errors deadline; do
+for test in basic shift strobe_errors pending release reset_recovery data_errors deadline dft_deadline twiddle_overrun; do
   line=$(timeout 300 "$out/obj/Vulmod_sched_tb" +test=$test 2>&1 | tee "$out/$test.log" | grep -E "passed, .* failed" || true)
   echo "$test: ${line:-no result}"
   case "$line" in

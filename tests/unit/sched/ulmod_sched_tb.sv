@@ -48,6 +48,7 @@ module ulmod_sched_tb;
   desc_t       desc_map;
   desc_t       desc_tx;
   logic        pre_start;
+  logic        pre_abort;
   logic        pre_done;
   logic [4:0]  pre_exponent;
   logic        map_rd_done;
@@ -83,6 +84,7 @@ module ulmod_sched_tb;
     .desc_map      (desc_map),
     .desc_tx       (desc_tx),
     .pre_start     (pre_start),
+    .pre_abort     (pre_abort),
     .pre_done      (pre_done),
     .pre_exponent  (pre_exponent),
     .map_rd_done   (map_rd_done),
@@ -114,8 +116,17 @@ module ulmod_sched_tb;
 
   int   dft_cycles = 5000;
   int   hang_symbol = -1;
+  int   slow_symbol = -1;
+  int   slow_cycles = 0;
   int   dft_count;
+  int   dft_symbol = -1;
   logic dft_busy = 1'b0;
+  int   model_errors = 0;
+
+  // A listed symbol's DFT holds its pre_done back to the cycle in which
+  // period_cycle reaches the listed value
+  int   finish_symbol [$];
+  int   finish_cycle [$];
 
   assign tw_gnt       = tw_req & ~dft_busy_read;
   assign pre_exponent = 5'd9;
@@ -126,20 +137,46 @@ module ulmod_sched_tb;
 
   assign dft_busy_read = dft_busy & (dft_count % 4 == 1);
 
+  function automatic bit finish_now(input int symbol);
+    for (int f = 0; f < finish_symbol.size(); f++) begin
+      if (finish_symbol[f] == symbol) begin
+        return int'(period_cycle) + 1 == finish_cycle[f];
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // An abort stops the DFT as a flush does. A start while busy is dropped,
+  // as the precoder drops it.
   always_ff @(posedge clk) begin
     pre_done <= 1'b0;
-    if (flush) begin
+    if (flush || pre_abort) begin
       dft_busy <= 1'b0;
+    end else if (pre_start && dft_busy) begin
+      model_errors <= model_errors + 1;
+      $display("precoder model at %0t: start of symbol %0d while symbol %0d runs", $time,
+               desc_pre.sym, dft_symbol);
     end else if (pre_start) begin
-      dft_busy  <= (int'(desc_pre.sym) != hang_symbol);
-      dft_count <= dft_cycles;
+      dft_busy   <= (int'(desc_pre.sym) != hang_symbol);
+      dft_count  <= (int'(desc_pre.sym) == slow_symbol) ? slow_cycles : dft_cycles;
+      dft_symbol <= int'(desc_pre.sym);
       if (int'(desc_pre.sym) == hang_symbol) begin
         hang_symbol <= -1;
       end
+      if (int'(desc_pre.sym) == slow_symbol) begin
+        slow_symbol <= -1;
+      end
     end else if (dft_busy && !tw_gnt) begin
       if (dft_count == 0) begin
-        pre_done <= 1'b1;
-        dft_busy <= 1'b0;
+        if (finish_now(dft_symbol)) begin
+          pre_done <= 1'b1;
+          dft_busy <= 1'b0;
+          if (int'(desc_pre.sym) != dft_symbol) begin
+            model_errors <= model_errors + 1;
+            $display("precoder model at %0t: DFT of symbol %0d done in the period of symbol %0d",
+                     $time, dft_symbol, desc_pre.sym);
+          end
+        end
       end else begin
         dft_count <= dft_count - 1;
       end
@@ -355,6 +392,76 @@ module ulmod_sched_tb;
       end
     end
   end
+
+  // pre_abort must come exactly in the advance cycle that zeroes a needed
+  // DFT in desc_map, and in no other cycle. The advance cycle is the one
+  // before period_start.
+  bit     abort_q = 1'b0;
+  bit     needed_q = 1'b0;
+  bit     err_data_q = 1'b0;
+  bit     done_q [2] = '{1'b0, 1'b0};
+  int     abort_errors = 0;
+  int     abort_symbols [$];
+  longint abort_cycles [$];
+  longint err_data_cycle = -1;
+  int     done_at_advance [$];
+  int     done_before_advance [$];
+  int     start_symbols [$];
+  longint start_cycles [$];
+  int     done_symbols [$];
+
+  always @(posedge clk) begin
+    if (period_start) begin
+      if (abort_q != (needed_q && desc_map.zero)) begin
+        abort_errors++;
+        $display("abort monitor at %0t: pre_abort %0d at the advance of symbol %0d, zeroed %0d", $time,
+                 abort_q, desc_map.sym, needed_q && desc_map.zero);
+      end
+      if (abort_q) begin
+        abort_symbols.push_back(int'(desc_map.sym));
+        abort_cycles.push_back(cycle - 1);
+        if (!err_flags[0]) begin
+          abort_errors++;
+          $display("abort monitor at %0t: err_flags[0] low after an abort", $time);
+        end
+      end
+      if (done_q[0]) begin
+        done_at_advance.push_back(int'(desc_map.sym));
+      end
+      if (done_q[1]) begin
+        done_before_advance.push_back(int'(desc_map.sym));
+      end
+    end else if (abort_q) begin
+      abort_errors++;
+      $display("abort monitor at %0t: pre_abort outside an advance cycle", $time);
+    end
+    if (err_flags[0] && !err_data_q) begin
+      err_data_cycle = cycle;
+    end
+    if (pre_start) begin
+      start_symbols.push_back(int'(desc_pre.sym));
+      start_cycles.push_back(cycle);
+    end
+    if (pre_done) begin
+      done_symbols.push_back(int'(desc_pre.sym));
+    end
+    abort_q    = pre_abort;
+    needed_q   = (desc_pre.kind == KIND_DATA) && desc_pre.active && !desc_pre.zero;
+    err_data_q = err_flags[0];
+    done_q[1]  = done_q[0];
+    done_q[0]  = pre_done;
+  end
+
+  // Index of a symbol's entry in a log, the first after the given cycle
+  function automatic int find_after(input int symbols [$], input longint cycles [$], input int symbol,
+                                    input longint after);
+    for (int i = 0; i < symbols.size(); i++) begin
+      if (symbols[i] == symbol && cycles[i] > after) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Descriptor log functions
@@ -734,6 +841,110 @@ module ulmod_sched_tb;
     check(err_flags == 4'b0001, $sformatf("data flag (%b)", err_flags));
   endtask
 
+  // First cycle of a period, counted from period 0 of the first subframe
+  function automatic longint period_begin(input int period);
+    longint begin_cycle;
+    begin_cycle = first_period_cycle;
+    for (int p = 0; p < period; p++) begin
+      begin_cycle += (p % 14 == 0 || p % 14 == 7) ? 7728 : 7672;
+    end
+    return begin_cycle;
+  endfunction
+
+  // One late DFT: aborted at its period end, its symbol zeroed and flagged
+  // there, and the next symbol's DFT started after the advance and done in
+  // its own period
+  task automatic check_overrun(input int symbol, input string kinds);
+    int     base;
+    int     next_start;
+    longint abort_cycle;
+
+    base = first_tx_index();
+    check(kinds_of(base, 14) == kinds, {"kinds ", kinds_of(base, 14)});
+    check(abort_symbols.size() == 1 && abort_symbols[0] == symbol,
+          $sformatf("one abort, for symbol %0d (%0d aborts)", symbol, abort_symbols.size()));
+    abort_cycle = (abort_cycles.size() > 0) ? abort_cycles[0] : -1;
+    check(abort_cycle >= 0 && err_data_cycle == abort_cycle + 1,
+          $sformatf("err_flags[0] raised at the abort (abort in %0d, flag from %0d)", abort_cycle,
+                    err_data_cycle));
+    check(err_flags == 4'b0001, $sformatf("data flag only (%b)", err_flags));
+    next_start = find_after(start_symbols, start_cycles, symbol + 1, abort_cycle);
+    check(next_start >= 0 && start_cycles[next_start] < abort_cycle + 7672
+          && ((symbol + 1) inside {done_symbols}),
+          $sformatf("DFT of symbol %0d started after the abort and done", symbol + 1));
+    check(done_symbols.size() == dft_starts - 1 && !(symbol inside {done_symbols}),
+          $sformatf("every DFT but the late one done in its period (%0d of %0d)", done_symbols.size(),
+                    dft_starts));
+    check(content_errors == 0, "buffer contents at every DFT start");
+    check(beats.size() == 0, "stream drained");
+  endtask
+
+  // DFTs done one cycle before the advance and in the advance cycle are in
+  // time; one held past its period end is late
+  task automatic test_dft_deadline();
+    int offsets [$];
+
+    reset_device(4);
+    push_nop();
+    push_twiddle(0, 4);
+    push_subframe(1, 4, 0, 0, 0, 0, 0);
+    push_subframe_data(0, 4, 0);
+
+    // Symbols 1 and 2 have short periods for their DFTs, symbol 5 overruns
+    finish_symbol = '{1, 2};
+    finish_cycle  = '{7671, 7670};
+    slow_symbol   = 5;
+    slow_cycles   = 12000;
+    wait_cycles(3000);
+    run_strobes(2, offsets);
+
+    check(done_at_advance.size() == 1 && done_at_advance[0] == 1, "symbol 1 done in the advance cycle");
+    check(done_before_advance.size() == 1 && done_before_advance[0] == 2,
+          "symbol 2 done one cycle before the advance");
+    check_overrun(5, "DDDMDzDDDDMDDD");
+  endtask
+
+  // Twelve gapless TWIDDLE packets into the free half pause the DFT of
+  // symbol 5 for 2,796 cycles, so it misses its period
+  task automatic test_twiddle_overrun();
+    int offsets [$];
+    int sizes [$];
+    int header;
+    int words;
+
+    reset_device(4);
+    push_nop();
+    push_twiddle(0, 4);
+    push_subframe(1, 4, 0, 0, 0, 0, 0);
+    for (int symbol = 0; symbol < 7; symbol++) begin
+      if (symbol != 3) push_data(0, symbol, 4);
+    end
+    header = beats.size();
+    sizes = '{90, 64, 96, 96, 72, 72, 72, 90, 72, 64, 64, 80};
+    words = 0;
+    foreach (sizes[k]) begin
+      push_twiddle(1, sizes[k]);
+      words += 3 * sizes[k];
+    end
+    for (int symbol = 7; symbol < 14; symbol++) begin
+      if (symbol != 10) push_data(0, symbol, 4);
+    end
+
+    // The first header waits for the DFT of symbol 5 in period 6
+    hold_beat.push_back(header);
+    hold_cycle.push_back(64'h7fff_ffff_ffff_ffff);
+    wait_cycles(3000);
+    strobe_at(cycle + 10);
+    wait (first_period_cycle >= 0);
+    hold_cycle[0] = period_begin(6) + 1200;
+    wait_cycles(107520 + 20);
+    strobe_after(107520);
+    wait_cycles(107520);
+
+    check(twiddle_writes == 12 + words, $sformatf("twiddle words written (%0d)", twiddle_writes));
+    check_overrun(5, "DDDMDzDDDDMDDD");
+  endtask
+
   // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
@@ -745,19 +956,23 @@ module ulmod_sched_tb;
       test_name = "basic";
     end
     case (test_name)
-      "basic"         : test_basic();
-      "shift"         : test_shift();
-      "strobe_errors" : test_strobe_errors();
-      "pending"       : test_pending();
-      "release"       : test_release();
-      "reset_recovery": test_reset_recovery();
-      "data_errors"   : test_data_errors();
-      "deadline"      : test_deadline();
-      default         : begin
+      "basic"          : test_basic();
+      "shift"          : test_shift();
+      "strobe_errors"  : test_strobe_errors();
+      "pending"        : test_pending();
+      "release"        : test_release();
+      "reset_recovery" : test_reset_recovery();
+      "data_errors"    : test_data_errors();
+      "deadline"       : test_deadline();
+      "dft_deadline"   : test_dft_deadline();
+      "twiddle_overrun": test_twiddle_overrun();
+      default          : begin
         $display("unknown test %s", test_name);
         failed++;
       end
     endcase
+    check(abort_errors == 0, "pre_abort only in the advance cycle that zeroes a late DFT");
+    check(model_errors == 0, "precoder model: every start while idle, every done in its period");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
