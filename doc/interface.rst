@@ -75,12 +75,11 @@ A beat is transferred in every cycle in which s_axis_tvalid and
 s_axis_tready are high. The source may raise s_axis_tvalid at any time and
 must hold the beat until it is transferred. s_axis_tready is the output of a
 register and does not depend on s_axis_tvalid in the same cycle. The block
-has a four-beat input buffer, so s_axis_tready falls one cycle after that
-buffer fills and stays low while the block holds the stream off.
+has a four-beat input buffer, and s_axis_tready falls before that buffer
+fills and stays low while the block holds the stream off.
 
-The stream is held off only for the reasons listed below. In every other
-case a beat is taken in each cycle, so a packet or symbol sent without gaps
-arrives at one beat per cycle.
+The stream is held off only for the reasons listed below, and a beat is
+taken in every cycle in which none of them applies.
 
 ======================================== ======================================
 Held beat                                Released when
@@ -96,10 +95,15 @@ TWIDDLE payload                          the precoder grants the table port,
                                          within 16 cycles
 any beat while the core domain is in     2 cycles after rst_core_n rises (7)
 reset
+beat after a TWIDDLE header or after a   after at most 2 cycles
+cut (5.3), and first beat of a data
+packet at a period start, at a flush or
+right after a SUBFRAME or one-beat data
+packet
 ======================================== ======================================
 
 A held beat holds every beat behind it, because the stream is processed in
-order.
+order. At most three beats are transferred behind a held beat.
 
 3. Configuration packets
 ========================
@@ -145,7 +149,7 @@ Word Bits    Field        Meaning
 3    19:17   n_cs_srs     SRS cyclic shift
 3    16:7    n_srs        SRS transmission counter
 3    6:2     level_srs    output level of the SRS symbol
-4    31:24   m_srs[0]     m_SRS,0 in PRBs
+4    31:24   m_srs[0]     m_SRS,0 in PRBs, at most 100
 4    23:16   m_srs[1]     m_SRS,1 in PRBs
 4    15:8    m_srs[2]     m_SRS,2 in PRBs
 4    7:0     m_srs[3]     m_SRS,3 in PRBs
@@ -205,8 +209,9 @@ Word Bits    Field        Meaning
 ==== ======= ============ ====================================================
 
 A packet whose size is not 12 times a valid n_prb sets err_flags[1] and is
-discarded up to s_axis_tlast, and the half is left unchanged. A packet with
-a valid size writes payload word k to table word 512 half + k. When
+discarded up to s_axis_tlast, and the half is left unchanged. A packet of an
+invalid size is discarded at once, also when its half is locked. A packet
+with a valid size writes payload word k to table word 512 half + k. When
 s_axis_tlast arrives before word N/4, or is low on word N/4, the half is
 marked invalid, err_flags[1] is set, and any beats after word N/4 are
 discarded up to s_axis_tlast. A packet of the right length marks the half
@@ -235,11 +240,11 @@ its last data symbol is scheduled, whether or not that DFT runs. With data
 in symbol 13 this is the end of period 0 of the next subframe, and with
 symbol 13 shortened or taken by SRS it is the end of period 13. A pending
 set with pusch_en = 1 also locks the half that it matches at that moment,
-so a half cannot change between the check of 3.5 and its use. A flush
-(4.4) releases both halves at once. A TWIDDLE packet for a locked half is
-held, with s_axis_tready low, until the half is released. The source
-therefore writes a new size to the half that the current subframe does not
-use.
+or both halves when both match, so a half cannot change between the check
+of 3.5 and its use. A flush (4.4) releases both halves at once. A TWIDDLE
+packet for a locked half is held, with s_axis_tready low, until the half is
+released. The source therefore writes a new size to the half that the
+current subframe does not use.
 
 3.6 Packets that meet on one resource
 -------------------------------------
@@ -352,12 +357,15 @@ flushes in the three cases below.
   cycle t + 107,520 k + 257.
 
 A flush is taken within 4 cycles of its cause, and a strobe in the cycle
-after the cause is ignored. It sets err_flags[2], ends every symbol in the
-pipeline, empties the active and pending sets, releases both twiddle halves
-and stops the period count. The strobe that caused a flush starts nothing.
-The block is then idle as in 4.2, and the next strobe starts a new first
-subframe and a new transmission. The data stream after a flush is handled as
-in 5.5. The samples at fe_iq around a flush are given in section 8.
+after the cause is ignored. When the cause falls in the cycle of a period
+boundary, the flags of that boundary (a twiddle mismatch at activation, or
+err_flags[0] of a data symbol) may or may not be set. The flush sets
+err_flags[2], ends every symbol in the pipeline, empties the active and
+pending sets, releases both twiddle halves and stops the period count. The
+strobe that caused a flush starts nothing. The block is then idle as in 4.2,
+and the next strobe starts a new first subframe and a new transmission. The
+data stream after a flush is handled as in 5.5. The samples at fe_iq around
+a flush are given in section 8.
 
 5. Data symbols and discard rules
 =================================
@@ -383,7 +391,9 @@ The period of data symbol i is period i of its subframe. A data packet is
 taken in its own period at once, and in the period before its own once the
 precoder buffer that it fills is free. That buffer is the one in which the
 DFT two symbols earlier did not end. It is free once that DFT has finished
-(by cycle 7,100 of the period), or sooner when that symbol runs no DFT. A
+(by cycle 7,100 of the period when no TWIDDLE write pauses it) or has been
+aborted at the end of its period (6), or sooner when that symbol runs no
+DFT. A
 data packet whose period is more than one period ahead is held. Before the
 first strobe (4.2), symbol 0 of the pending set counts as one period ahead,
 so it can be taken while the block is idle, and symbol 1 waits for the first
@@ -419,7 +429,8 @@ A data packet beyond the data symbols of its set, including any data packet
 for a set with pusch_en = 0, is discarded up to s_axis_tlast and sets
 err_flags[0]. Data packets of a subframe that lost its PUSCH through a
 twiddle mismatch (3.5) are taken by the normal rules, flagged as above when
-they are late or malformed, and not sent.
+they are late or malformed, and not sent. A symbol of such a subframe for
+which no packet arrives sets no flag.
 
 5.4 Data for the next subframe
 ------------------------------
@@ -441,16 +452,24 @@ A data symbol taken early for the next subframe before the flush is lost.
 6. Error flags
 ==============
 
-err_flags is held in registers that only a core reset clears. Each bit is
-set within 4 cycles of its cause and stays set. The causes are listed in the
-table below.
+err_flags is held in registers that only a core reset clears. Each bit
+stays set, and is set within 4 cycles of its cause except err_flags[1] for
+a TWIDDLE packet. A header of an invalid size sets it 5 cycles after the
+header. A TWIDDLE packet that ends on its header is held like any other
+until its half is free and is judged only then, so it sets err_flags[1]
+6 cycles after the header when the half is free, and within 4 cycles of the
+release when the half is locked. Both figures hold when nothing is buffered
+ahead of the header. The causes are listed in the table below.
 
 ==== ====================================================================
 Bit  Set by
 ==== ====================================================================
 0    a data symbol sent as zeros for any cause of 5.3, a data packet
      beyond the data symbols of its set, or a DFT that has not finished by
-     the end of its period (possible only when a TWIDDLE payload has gaps)
+     the end of its period, which TWIDDLE writes during that period can
+     cause because each pauses the DFT for its whole length (3.4). The DFT
+     is then aborted at the end of its period and its symbol is sent as
+     zeros.
 1    a rejected SUBFRAME packet (3.2), a NOP header without s_axis_tlast, a
      packet of an invalid type, a TWIDDLE packet with an invalid size or
      length (3.4), or an active set whose DFT size matches no twiddle half
@@ -558,6 +577,9 @@ period 3 (4.2). Sample n of the stream is the word of slot k = 164 + n.
 
 At a flush in cycle f, the slots up to and including cycle f keep their
 samples and every later slot carries a zero word, so fe_valid stays high.
+A flush in or before the cycle of slot k = 163 of the first transmission
+after a core reset, the slot before its first sample, leaves the slots
+empty, and fe_valid rises with the first sample of the next transmission.
 The next transmission starts with the period_start of period 3 of the new
 first subframe, in cycle s. Its first sample is in slot k = 164 + j, where j
 is the first slot in or after cycle s + 1. The slots are not moved by a

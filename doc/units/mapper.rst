@@ -222,8 +222,9 @@ The index n_b is floor(4 ``n_rrc`` / m_b) mod N_b for b <= ``b_hop``, and
 (F_b(``n_srs``) + floor(4 ``n_rrc`` / m_b)) mod N_b above, with F_b of
 section 5.5.3.2 and the product of N_b' taken over b_hop < b' < b (N_b_hop
 counts as 1). ``n_srs`` is the counter value of the configuration. The term
-b = 0 is always 0. A division by zero gives zero, and k0 is clamped to at
-most 2047. Products are formed by repeated addition, one term per cycle.
+b = 0 is always 0. A division by zero gives a quotient and a remainder of
+zero, and k0 is clamped to at most 2047. Products are formed by repeated
+addition, one term per cycle.
 
 7. Mapping pass
 ===============
