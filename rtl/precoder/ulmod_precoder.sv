@@ -202,7 +202,8 @@ module ulmod_precoder
   end
 
   assign exponent = exponent_q;
-  // An abort comes only in a cycle without done, so done looks at flush alone
+  // An abort in the cycle of done meets a DFT that has ended, so done looks
+  // at the block's flush alone
   assign done     = (state_q == RUN) && complete && last_pass && !flush;
 
   // --------------------------------------------------------------------------

@@ -257,10 +257,13 @@ module ulmod_sched_desc
   assign err_data = (grace_fail & (desc_pre.kind == KIND_DATA) & ~advance & ~flush)
                   | (advance & dft_late);
 
-  // A DFT still running at its period end is aborted there; its symbol is
-  // sent as zeros. The precoder's clock gate is open in this cycle, since
-  // dft_late implies desc_pre.active.
-  assign pre_abort = advance & dft_late & ~flush;
+  // A DFT still running at its period end is aborted there, and its symbol
+  // is sent as zeros. The abort leaves out pre_done, whose decode of the
+  // pass count is too slow to reach the buffer enables through it, so it
+  // also comes when the DFT ends in that cycle; the DFT is then complete
+  // and done still reaches the scheduler. The precoder's clock gate is
+  // open in this cycle, since a started DFT implies desc_pre.active.
+  assign pre_abort = advance & dft_running;
 
   // Early input may use the buffer that the DFT in flight will not end in
   logic busy;
