@@ -225,8 +225,11 @@ if {$needed} {
   }
   foreach pair $pairs {
     if {$skewed >= 40} break
-    set capture [get_pins [lindex $pair 0]]
-    set launch [get_pins [lindex $pair 1]]
+    # A path from an input port (scan_en is left free in the flow) has no
+    # launch register to compare
+    set capture [get_pins -quiet [lindex $pair 0]]
+    set launch [get_pins -quiet [lindex $pair 1]]
+    if {$capture eq "" || $launch eq ""} continue
     set launch_iterm [sta::sta_to_db_pin $launch]
     if {$launch_iterm eq "NULL" || $launch_iterm eq "" || [[$launch_iterm getInst] findITerm CLK] eq "NULL"} continue
     set launch [get_pins [[[$launch_iterm getInst] findITerm CLK] getName]]
