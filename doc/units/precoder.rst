@@ -335,9 +335,10 @@ is a one-cycle pulse in the cycle after the last write of the last pass, and
 ``exponent`` stays valid until the next ``start``. ``flush`` and ``abort``
 each return the unit to idle at the next edge and clear every token of the
 pipeline. The scheduler raises ``abort`` in the last cycle of the period of a
-DFT that has not finished by then, which is never a cycle with ``done``. No
-read is issued in the cycle of either and no request of any kind after it, and
-there is no ``done`` for the aborted DFT.
+DFT that it started and has not seen done. No read is issued in the cycle of
+either and no request of any kind after it. A flush gives no ``done``, and
+nor does an abort, except in the cycle in which the DFT ends by itself,
+since ``done`` looks at ``flush`` alone; that DFT is then complete.
 
 8. Implementation figures
 =========================
