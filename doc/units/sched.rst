@@ -250,4 +250,16 @@ release         half released without its last DFT, and by a flush
 reset_recovery  core reset in a SUBFRAME packet
 data_errors     short, long, missing and extra data symbols
 deadline        last beat in the last cycle of its period, and one cycle late
+dft_deadline    DFTs that end in the last cycle of their period and one cycle
+                before it, kept with their exponent; a DFT held past its period
+                end, aborted, zeroed and flagged
+twiddle_overrun twelve back-to-back TWIDDLE packets of the other half pause a
+                DFT past its period end; the next symbol's DFT starts and ends
+                in its own period
+dft_unstarted   a needed DFT that never started, zeroed and flagged with no
+                abort, and one started in the advance cycle, aborted
 =============== ===============================================================
+
+A monitor in every test requires ``pre_abort`` in exactly the advance cycles
+in which a started DFT has not reported done, and the zero bit and
+err_flags[0] only for a DFT not done by the end of that cycle.

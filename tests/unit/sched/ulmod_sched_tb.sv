@@ -128,8 +128,13 @@ module ulmod_sched_tb;
   int   finish_symbol [$];
   int   finish_cycle [$];
 
+  // Each symbol's DFT reports its own exponent, so a missed capture shows
+  function automatic logic [4:0] exponent_of(input int symbol);
+    return 5'(9 + symbol);
+  endfunction
+
   assign tw_gnt       = tw_req & ~dft_busy_read;
-  assign pre_exponent = 5'd9;
+  assign pre_exponent = exponent_of(dft_symbol);
 
   // The stub reads twiddles every fourth cycle of a DFT and grants only
   // between reads
@@ -189,13 +194,28 @@ module ulmod_sched_tb;
 
   int map_count = 0;
 
+  // A listed symbol's read ends in the cycle in which period_cycle reaches
+  // the listed value, or never for -1
+  int map_finish_symbol [$];
+  int map_finish_cycle [$];
+
+  function automatic bit map_finish_now(input int symbol);
+    for (int f = 0; f < map_finish_symbol.size(); f++) begin
+      if (map_finish_symbol[f] == symbol) begin
+        return int'(period_cycle) + 1 == map_finish_cycle[f];
+      end
+    end
+    return map_count == 1100;
+  endfunction
+
   always_ff @(posedge clk) begin
     map_rd_done <= 1'b0;
     if (period_start) begin
       map_count <= 0;
     end else begin
       map_count <= map_count + 1;
-      if (map_count == 1100 && desc_map.active && !desc_map.zero && desc_map.kind != KIND_NONE) begin
+      if (map_finish_now(int'(desc_map.sym)) && desc_map.active && !desc_map.zero
+          && desc_map.kind != KIND_NONE) begin
         map_rd_done <= 1'b1;
       end
     end
@@ -393,48 +413,99 @@ module ulmod_sched_tb;
     end
   end
 
-  // pre_abort must come exactly in the advance cycle that zeroes a needed
-  // DFT in desc_map, and in no other cycle. The advance cycle is the one
-  // before period_start.
-  bit     abort_q = 1'b0;
-  bit     needed_q = 1'b0;
-  bit     err_data_q = 1'b0;
-  bit     done_q [2] = '{1'b0, 1'b0};
-  int     abort_errors = 0;
-  int     abort_symbols [$];
-  longint abort_cycles [$];
-  longint err_data_cycle = -1;
-  int     done_at_advance [$];
-  int     done_before_advance [$];
-  int     start_symbols [$];
-  longint start_cycles [$];
-  int     done_symbols [$];
+  // pre_abort must come in exactly those advance cycles in which a started
+  // DFT has not reported done in an earlier cycle of its period, and in no
+  // other cycle. A needed DFT that is not done by the end of the advance
+  // cycle is zeroed and flagged there. One done in the advance cycle is
+  // aborted as well, but keeps its symbol and exponent and raises no flag.
+  // The advance cycle is the one before period_start.
+  bit         abort_q = 1'b0;
+  bit         running_q = 1'b0;
+  bit         needed_q = 1'b0;
+  bit         late_q = 1'b0;
+  bit         start_q = 1'b0;
+  bit         started_q = 1'b0;
+  bit         err_data_q = 1'b0;
+  bit         done_q [2] = '{1'b0, 1'b0};
+  bit         start_seen = 1'b0;
+  bit         done_seen = 1'b0;
+  logic [4:0] exponent_q = '0;
+  int         abort_errors = 0;
+  int         abort_symbols [$];
+  longint     abort_cycles [$];
+  int         late_symbols [$];
+  longint     late_cycles [$];
+  longint     err_data_cycle = -1;
+  int         done_at_advance [$];
+  int         done_before_advance [$];
+  int         start_at_advance [$];
+  int         unstarted_symbols [$];
+  int         start_symbols [$];
+  longint     start_cycles [$];
+  int         done_symbols [$];
+
+  task automatic abort_error(input string what);
+    abort_errors++;
+    $display("abort monitor at %0t: %s", $time, what);
+  endtask
 
   always @(posedge clk) begin
     if (period_start) begin
-      if (abort_q != (needed_q && desc_map.zero)) begin
-        abort_errors++;
-        $display("abort monitor at %0t: pre_abort %0d at the advance of symbol %0d, zeroed %0d", $time,
-                 abort_q, desc_map.sym, needed_q && desc_map.zero);
+      start_seen = 1'b0;
+      done_seen  = 1'b0;
+
+      // Abort rule
+      if (abort_q != running_q) begin
+        abort_error($sformatf("pre_abort %0d at the advance of symbol %0d, DFT running %0d", abort_q,
+                              desc_map.sym, running_q));
       end
       if (abort_q) begin
         abort_symbols.push_back(int'(desc_map.sym));
         abort_cycles.push_back(cycle - 1);
+      end
+
+      // Zeroing, flag and exponent of a needed DFT
+      if (needed_q && late_q) begin
+        late_symbols.push_back(int'(desc_map.sym));
+        late_cycles.push_back(cycle - 1);
+        if (!desc_map.zero) begin
+          abort_error($sformatf("late DFT of symbol %0d not zeroed", desc_map.sym));
+        end
         if (!err_flags[0]) begin
-          abort_errors++;
-          $display("abort monitor at %0t: err_flags[0] low after an abort", $time);
+          abort_error($sformatf("err_flags[0] low after the late DFT of symbol %0d", desc_map.sym));
+        end
+        if (!started_q) begin
+          unstarted_symbols.push_back(int'(desc_map.sym));
+        end
+        if (start_q) begin
+          start_at_advance.push_back(int'(desc_map.sym));
+        end
+      end else if (needed_q) begin
+        if (desc_map.zero) begin
+          abort_error($sformatf("DFT of symbol %0d done in time but zeroed", desc_map.sym));
+        end
+        if (desc_map.exponent != exponent_of(int'(desc_map.sym))) begin
+          abort_error($sformatf("exponent of symbol %0d is %0d, expected %0d", desc_map.sym,
+                                desc_map.exponent, exponent_of(int'(desc_map.sym))));
         end
       end
-      if (done_q[0]) begin
+      if (needed_q && done_q[0]) begin
         done_at_advance.push_back(int'(desc_map.sym));
+        if (desc_map.exponent != exponent_q) begin
+          abort_error($sformatf("exponent of symbol %0d not taken in the advance cycle", desc_map.sym));
+        end
+        if (err_flags[0] && !err_data_q) begin
+          abort_error($sformatf("err_flags[0] raised by symbol %0d, done in the advance cycle",
+                                desc_map.sym));
+        end
       end
       if (done_q[1]) begin
         done_before_advance.push_back(int'(desc_map.sym));
       end
     end else if (abort_q) begin
-      abort_errors++;
-      $display("abort monitor at %0t: pre_abort outside an advance cycle", $time);
+      abort_error("pre_abort outside an advance cycle");
     end
+
     if (err_flags[0] && !err_data_q) begin
       err_data_cycle = cycle;
     end
@@ -445,11 +516,24 @@ module ulmod_sched_tb;
     if (pre_done) begin
       done_symbols.push_back(int'(desc_pre.sym));
     end
+
+    // State of the cycle that ends here
     abort_q    = pre_abort;
+    running_q  = (start_seen || pre_start) && !done_seen;
+    started_q  = start_seen || pre_start;
+    start_q    = pre_start;
     needed_q   = (desc_pre.kind == KIND_DATA) && desc_pre.active && !desc_pre.zero;
+    late_q     = !done_seen && !pre_done;
+    exponent_q = pre_exponent;
     err_data_q = err_flags[0];
     done_q[1]  = done_q[0];
     done_q[0]  = pre_done;
+    start_seen = start_seen || pre_start;
+    done_seen  = done_seen || pre_done;
+    if (flush || !rst_n) begin
+      start_seen = 1'b0;
+      done_seen  = 1'b0;
+    end
   end
 
   // Index of a symbol's entry in a log, the first after the given cycle
@@ -461,6 +545,27 @@ module ulmod_sched_tb;
       end
     end
     return -1;
+  endfunction
+
+  function automatic bit same_list(input int found [$], input int expected [$]);
+    if (found.size() != expected.size()) begin
+      return 1'b0;
+    end
+    foreach (found[i]) begin
+      if (found[i] != expected[i]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string list_text(input int values [$]);
+    string text;
+    text = "";
+    foreach (values[i]) begin
+      text = {text, (i > 0) ? " " : "", $sformatf("%0d", values[i])};
+    end
+    return text;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -853,23 +958,25 @@ module ulmod_sched_tb;
 
   // One late DFT: aborted at its period end, its symbol zeroed and flagged
   // there, and the next symbol's DFT started after the advance and done in
-  // its own period
-  task automatic check_overrun(input int symbol, input string kinds);
+  // its own period. aborts lists every symbol with an abort at its advance.
+  task automatic check_overrun(input int symbol, input string kinds, input int aborts [$]);
     int     base;
     int     next_start;
-    longint abort_cycle;
+    longint late_cycle;
 
     base = first_tx_index();
     check(kinds_of(base, 14) == kinds, {"kinds ", kinds_of(base, 14)});
-    check(abort_symbols.size() == 1 && abort_symbols[0] == symbol,
-          $sformatf("one abort, for symbol %0d (%0d aborts)", symbol, abort_symbols.size()));
-    abort_cycle = (abort_cycles.size() > 0) ? abort_cycles[0] : -1;
-    check(abort_cycle >= 0 && err_data_cycle == abort_cycle + 1,
-          $sformatf("err_flags[0] raised at the abort (abort in %0d, flag from %0d)", abort_cycle,
+    check(late_symbols.size() == 1 && late_symbols[0] == symbol,
+          $sformatf("one late DFT, of symbol %0d (%0d late)", symbol, late_symbols.size()));
+    check(same_list(abort_symbols, aborts), $sformatf("aborts at the advance of symbols %s (%s)",
+                                                      list_text(aborts), list_text(abort_symbols)));
+    late_cycle = (late_cycles.size() > 0) ? late_cycles[0] : -1;
+    check(late_cycle >= 0 && (late_cycle inside {abort_cycles}) && err_data_cycle == late_cycle + 1,
+          $sformatf("err_flags[0] raised at the abort (abort in %0d, flag from %0d)", late_cycle,
                     err_data_cycle));
     check(err_flags == 4'b0001, $sformatf("data flag only (%b)", err_flags));
-    next_start = find_after(start_symbols, start_cycles, symbol + 1, abort_cycle);
-    check(next_start >= 0 && start_cycles[next_start] < abort_cycle + 7672
+    next_start = find_after(start_symbols, start_cycles, symbol + 1, late_cycle);
+    check(next_start >= 0 && start_cycles[next_start] < late_cycle + 7672
           && ((symbol + 1) inside {done_symbols}),
           $sformatf("DFT of symbol %0d started after the abort and done", symbol + 1));
     check(done_symbols.size() == dft_starts - 1 && !(symbol inside {done_symbols}),
@@ -879,10 +986,24 @@ module ulmod_sched_tb;
     check(beats.size() == 0, "stream drained");
   endtask
 
+  // Offset of a symbol's DFT start from the first cycle of its period
+  function automatic longint start_offset(input int symbol);
+    int index;
+    index = find_after(start_symbols, start_cycles, symbol, -1);
+    if (index < 0) begin
+      return -1;
+    end
+    return start_cycles[index] - period_begin(symbol + 1);
+  endfunction
+
   // DFTs done one cycle before the advance and in the advance cycle are in
-  // time; one held past its period end is late
+  // time; one held past its period end is late. The DFT done in the advance
+  // cycle is aborted there, keeps its symbol and exponent and raises no flag.
   task automatic test_dft_deadline();
-    int offsets [$];
+    int     offsets [$];
+    int     base;
+    longint abort_cycle;
+    int     next_start;
 
     reset_device(4);
     push_nop();
@@ -901,7 +1022,60 @@ module ulmod_sched_tb;
     check(done_at_advance.size() == 1 && done_at_advance[0] == 1, "symbol 1 done in the advance cycle");
     check(done_before_advance.size() == 1 && done_before_advance[0] == 2,
           "symbol 2 done one cycle before the advance");
-    check_overrun(5, "DDDMDzDDDDMDDD");
+
+    // Done in the advance cycle
+    base = first_tx_index();
+    abort_cycle = (abort_symbols.size() > 0 && abort_symbols[0] == 1) ? abort_cycles[0] : -1;
+    check(abort_cycle == period_begin(2) + 7672 - 1,
+          $sformatf("symbol 1 aborted in its advance cycle (%0d)", abort_cycle));
+    check(!tx_log[base + 1].zero && tx_log[base + 1].exponent == exponent_of(1),
+          $sformatf("symbol 1 kept, exponent %0d", tx_log[base + 1].exponent));
+    check(err_data_cycle > abort_cycle + 1, "no data flag from symbol 1");
+    next_start = find_after(start_symbols, start_cycles, 2, abort_cycle);
+    check(next_start >= 0 && start_cycles[next_start] - period_begin(3) == start_offset(1)
+          && start_offset(1) > 0,
+          $sformatf("DFT of symbol 2 started at offset %0d, as symbol 1 at %0d", start_offset(2),
+                    start_offset(1)));
+    check_overrun(5, "DDDMDzDDDDMDDD", '{1, 5});
+  endtask
+
+  // A needed DFT that never starts is zeroed and flagged without an abort.
+  // One started in the advance cycle itself is aborted there.
+  task automatic test_dft_unstarted();
+    int offsets [$];
+    int base;
+
+    reset_device(4);
+    push_nop();
+    push_twiddle(0, 4);
+    push_subframe(1, 4, 0, 0, 0, 0, 0);
+    push_subframe_data(0, 4, 0);
+
+    // Symbol 5 waits for a read of symbol 4 that never ends, and symbol 8
+    // for one that ends two cycles before its advance
+    map_finish_symbol = '{4, 7};
+    map_finish_cycle  = '{-1, 7669};
+    wait_cycles(3000);
+    run_strobes(2, offsets);
+
+    base = first_tx_index();
+    check(kinds_of(base, 14) == "DDDMDzDDzDMDDD", {"kinds ", kinds_of(base, 14)});
+    check(same_list(unstarted_symbols, '{5}),
+          {"symbol 5 never started (", list_text(unstarted_symbols), ")"});
+    check(same_list(start_at_advance, '{8}),
+          {"symbol 8 started in its advance cycle (", list_text(start_at_advance), ")"});
+    check(same_list(late_symbols, '{5, 8}), {"symbols 5 and 8 late (", list_text(late_symbols), ")"});
+    check(same_list(abort_symbols, '{8}), {"abort for symbol 8 alone (", list_text(abort_symbols), ")"});
+    check(late_cycles.size() > 0 && err_data_cycle == late_cycles[0] + 1,
+          $sformatf("err_flags[0] raised at the advance of symbol 5 (flag from %0d)", err_data_cycle));
+    check(err_flags == 4'b0001, $sformatf("data flag only (%b)", err_flags));
+    check(start_offset(6) inside {[1:7671]} && start_offset(9) inside {[1:7671]}
+          && (6 inside {done_symbols}) && (9 inside {done_symbols}),
+          "DFTs of symbols 6 and 9 started and done in their periods");
+    check(done_symbols.size() == dft_starts - 1,
+          $sformatf("every started DFT but symbol 8 done (%0d of %0d)", done_symbols.size(), dft_starts));
+    check(content_errors == 0, "buffer contents at every DFT start");
+    check(beats.size() == 0, "stream drained");
   endtask
 
   // Twelve gapless TWIDDLE packets into the free half pause the DFT of
@@ -942,7 +1116,7 @@ module ulmod_sched_tb;
     wait_cycles(107520);
 
     check(twiddle_writes == 12 + words, $sformatf("twiddle words written (%0d)", twiddle_writes));
-    check_overrun(5, "DDDMDzDDDDMDDD");
+    check_overrun(5, "DDDMDzDDDDMDDD", '{5});
   endtask
 
   // --------------------------------------------------------------------------
@@ -965,13 +1139,14 @@ module ulmod_sched_tb;
       "data_errors"    : test_data_errors();
       "deadline"       : test_deadline();
       "dft_deadline"   : test_dft_deadline();
+      "dft_unstarted"  : test_dft_unstarted();
       "twiddle_overrun": test_twiddle_overrun();
       default          : begin
         $display("unknown test %s", test_name);
         failed++;
       end
     endcase
-    check(abort_errors == 0, "pre_abort only in the advance cycle that zeroes a late DFT");
+    check(abort_errors == 0, "abort monitor: pre_abort, zeroing, exponent and flag at every advance");
     check(model_errors == 0, "precoder model: every start while idle, every done in its period");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
