@@ -51,6 +51,31 @@ revisions (runs/power_1_1.rst section 11). Release 1.0 is commit fb63a46
 
 ## Status
 
+Release 1.2 is under way. It mends two faults of release 1.1's RTL, shared
+by both steppings, and lays the design out again from the sources:
+
+- After a reset of the sample domain alone the stream could restart one
+  clk_sample edge off its timing. The output FIFO now takes no word after a
+  clear until one of an even write slot (24f4e11).
+- A DFT that TWIDDLE writes held past the end of its period ran on into the
+  next one, and the next symbols could go out wrong. The scheduler now
+  aborts it at the period end, and its symbol is sent as zeros (4b0bd75,
+  626387d).
+
+The top-level bench has the runs sample_reset_phase and twiddle_overrun
+for both steppings (3b07c80), each seen to fail on release 1.1's RTL and
+to pass on the mended one. With them, stepping A's bench has thirteen runs
+and stepping B's, by the locked bench patch, fourteen, and sign-off's design
+check allows twelve. signoff/pending lists design:bench/runs of both
+configurations with a reason starting 'tool:', so that item stays open and
+neither revision can reach SIGNOFF PASS; the bench check still runs and
+passes every run. The mends were carried by a new layout, so no ECO
+script or metal patch was written for them. The make signoff run of release
+1.2 from a fresh clone is recorded in runs/release_1_2.rst once it ends;
+the figures below are release 1.1's.
+
+### Release 1.1
+
 Release 1.1 takes the workload power from 93.52 to 67.73 mW, under the
 goal of 70.0 mW, with every other target of the specification held. One
 `make -j2 signoff JOBS=8 SIGNOFF_FLAGS=--record` from a fresh clone of
