@@ -42,7 +42,7 @@ written for them.
 ========================
 
 Each fault has a run in the top-level testbench, for stepping A and as a
-stepping_b_ copy (3b07c80), and cases in the unit benches. The results,
+``stepping_b_`` copy (3b07c80), and cases in the unit benches. The results,
 with Verilator 5.046 and sign-off's build flags, are given in the following
 table.
 
