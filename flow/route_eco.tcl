@@ -307,15 +307,22 @@ if {$needed} {
   }
   figure eco_trunk_nets_held [llength $trunk_nets]
 
-  repair_design -match_cell_footprint -slew_margin 15 -cap_margin 15
-  size_up_slew_drivers
+  # A repair that stops with an error (RSZ-0074 on a net whose global
+  # route tree it could not build, seen in a third round) is not taken,
+  # and the round's input stands
+  if {[catch {
+    repair_design -match_cell_footprint -slew_margin 15 -cap_margin 15
+    size_up_slew_drivers
   # Setup is repaired by sizing and pin swaps only. With buffering, the
   # repair strung 16 sg13g2_buf_1 in series on a precoder path on the
   # layout of 2fa8de4: it read +0.147 ns on estimates for the new nets and
   # -0.534 ns once routed, since legalization had moved its cells up to
   # 126 um.
-  repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -sequence "unbuffer,sizeup,swap"
-  repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+    repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -sequence "unbuffer,sizeup,swap"
+    repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+  } message]} {
+    set rejection "stopped in repair ($message)"
+  }
   foreach net $trunk_nets {
     $net setDoNotTouch 0
     set driver [$net getFirstOutput]
