@@ -93,4 +93,25 @@ Placement                   23:03       73,336 cells, +0.042 ns, 0 trial overflo
 Clock tree                  23:14       +0.264 ns, hold +0.089 ns (fast)
 Global route                23:31       0 overflow, -0.430 ns
 Detailed route              00:51       0 violations, -0.143 ns, hold +0.054 ns
+Routed-layout ECO round 1   01:21       -0.000 ns (104 nets routed again)
+Routed-layout ECO round 2   01:42       +0.002 ns, hold +0.047 ns (35 nets)
+Routed-layout ECO round 3   01:48       stopped, RSZ-0074 in repair_timing
 ==========================  ==========  ==========================================
+
+Round 2 left setup under the stage's margin of 0.02 ns, so a third round
+ran, and its repair stopped on a net whose global-route tree it could not
+build (u_precoder/net19511, "found route to 1 pins, expected 4"). make
+signoff ended there at 01:48, 3 hours 9 minutes after the start, and no
+sign-off of the release run exists. 936929d makes such a round rejected,
+so that its input stands. That change has not yet run.
+
+4. Layout of round 2, signed off by hand
+========================================
+
+To judge the mended RTL on this layout, round 2's database
+(reports/5_3_eco_round2.odb) was copied by hand to 5_3_eco.odb in the same
+clone, and ``make -o build/ulmod/5_3_eco.odb final`` and then ``make -o
+build/ulmod/5_3_eco.odb signoff JOBS=8`` were run on it from 02:01 (fill,
+final and GDS at 02:08). The copy is a manual step, so this is not a
+release run, and the clone now holds a build that its own commit does not
+rebuild.
