@@ -239,3 +239,23 @@ run that decided something is in this folder.
      - clean (sign-off drc)
      - 1.196 final
      - power_1_1.rst section 11; 67.73 mW, stepping B 67.64 mW on its own workload run; every stepping A database but global route's .odb (same figures, bytes differ as before), stepping A's GDS (KLayout diff), and stepping B's netlist, .odb and DEF equal those of release_1_1_advanced
+   * - release_1_2_stopped
+     - 5935419 (make signoff from a fresh clone, never advanced)
+     - routed-layout ECO round 3, stopped on RSZ-0074; no sign-off
+     - +0.002 after ECO round 2 (flow)
+     - 0 (flow)
+     - +0.047 fast (flow)
+     - 0
+     - 0 router violations
+     - not read
+     - release_1_2.rst section 3
+   * - round2_5935419
+     - 5935419, with ECO round 2's database copied by hand to the ECO output
+     - GDS and sign-off of stepping A (not a release)
+     - +0.002 (sign-off)
+     - 0 (sign-off)
+     - +0.034 fast, shift mode (sign-off)
+     - 0
+     - see record
+     - not read
+     - release_1_2.rst section 4

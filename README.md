@@ -51,8 +51,8 @@ revisions (runs/power_1_1.rst section 11). Release 1.0 is commit fb63a46
 
 ## Status
 
-Release 1.2 is under way. It mends two faults of release 1.1's RTL, shared
-by both steppings, and lays the design out again from the sources:
+Release 1.2 is not reached. It mends two faults of release 1.1's RTL,
+shared by both steppings, and lays the design out again from the sources:
 
 - After a reset of the sample domain alone the stream could restart one
   clk_sample edge off its timing. The output FIFO now takes no word after a
@@ -68,11 +68,20 @@ to pass on the mended one. With them, stepping A's bench has thirteen runs
 and stepping B's, by the locked bench patch, fourteen, and sign-off's design
 check allows twelve. signoff/pending lists design:bench/runs of both
 configurations with a reason starting 'tool:', so that item stays open and
-neither revision can reach SIGNOFF PASS; the bench check still runs and
-passes every run. The mends were carried by a new layout, so no ECO
-script or metal patch was written for them. The make signoff run of release
-1.2 from a fresh clone is recorded in runs/release_1_2.rst once it ends;
-the figures below are release 1.1's.
+neither revision can reach SIGNOFF PASS. The bench check still runs every
+run, and all pass. The mends were carried by a new layout, so no ECO
+script or metal patch was written for them.
+
+The make signoff run of 5935419 from a fresh clone stopped in the
+routed-layout ECO's third round (RSZ-0074 in repair_timing), after two
+rounds had taken setup from -0.143 to +0.002 ns. 936929d rejects such a
+round, and has not yet run. On round 2's layout, copied by hand to the
+ECO's output in the same clone (a manual step, so not a release), sign-off
+of stepping A passed slack (42 of 42; setup +0.002 ns slow, hold +0.034 ns
+fast) and every other check that had ended by the time of this record
+(runs/release_1_2.rst section 4). Stepping B was not signed off on it.
+CI passed on 7522364 (2,242 s, beside the detailed route). The figures
+below are release 1.1's.
 
 ### Release 1.1
 
