@@ -115,3 +115,41 @@ build/ulmod/5_3_eco.odb signoff JOBS=8`` were run on it from 02:01 (fill,
 final and GDS at 02:08). The copy is a manual step, so this is not a
 release run, and the clone now holds a build that its own commit does not
 rebuild.
+
+Sign-off of stepping A on this layout, as far as it had run when this was
+written (03:03), is given in the following table. The other checks (gatesim,
+ir, rtl, drc, mutants, goals, faults, record) had not ended.
+
+============  ==============================================================
+Check         Result
+============  ==============================================================
+design        open, 13 of 14: bench/runs, 13 runs (at most 12), tool row
+bench         PASS, 17 of 17 (sample_reset_phase and twiddle_overrun among them)
+slack         PASS, 42 of 42: setup +0.0019 ns (func, slow), hold +0.0339 ns
+              (shift, fast) and +0.0473 ns (func, fast)
+power         PASS, the per-instance table sums to 67.29 mW (release 1.1
+              67.73 mW)
+lvs           PASS, 11 of 11
+routing       PASS, 6 of 6
+coverage      PASS, 3 of 3
+others        PASS: size, placement, structure, antenna, grid, crossings,
+              macros, equiv, electrical, parasitics, corners, exceptions,
+              constrained, clocks, sdc, rebuilt
+============  ==============================================================
+
+The strict antenna deck on this GDS (37 minutes) marked two gate pairs, at
+(2264.50, 946.79) and (2264.50, 944.77) with a ratio of 204.1, and at
+(12.54, 1229.26) and (12.54, 1230.84) with 198.4, both under the 220 that
+may stand. Release 1.1's GDS had none marked. The project's own checks and
+stepping B's metal change had not finished either.
+
+5. Still open
+=============
+
+* A make signoff of one commit, from a fresh clone, to the end. The next
+  one runs 936929d's ECO.
+* design:bench/runs of both configurations (tool row): the locked bench
+  lists hold thirteen and fourteen runs, and sign-off allows twelve, so
+  neither revision can reach SIGNOFF PASS.
+* Mutation figures on the RTL of 626387d; those in the verification plan
+  are from 4b0bd75.

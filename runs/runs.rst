@@ -256,6 +256,6 @@ run that decided something is in this folder.
      - 0 (sign-off)
      - +0.034 fast, shift mode (sign-off)
      - 0
-     - see record
+     - lvs and routing passed; drc not ended
      - not read
-     - release_1_2.rst section 4
+     - release_1_2.rst section 4; 67.29 mW
