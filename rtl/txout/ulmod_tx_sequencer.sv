@@ -65,6 +65,9 @@ module ulmod_tx_sequencer
   logic [9:0]  pad;
   logic [10:0] start_index;
 
+  // Set by the core reset until the first slot item that carries a word
+  logic fresh;
+
   logic emit_sample;
   logic emit_zero;
   logic body_end;
@@ -211,6 +214,16 @@ module ulmod_tx_sequencer
     end
   end
 
+  // The first word after a core reset is marked as one of an even slot,
+  // whichever slot it comes in, since it starts the output FIFO
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= 1'b1;
+    end else if (slot && (emit_sample || emit_zero)) begin
+      fresh <= 1'b0;
+    end
+  end
+
   // Slot item and buffer request
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -229,7 +242,7 @@ module ulmod_tx_sequencer
       item_first  <= first;
       item_data   <= symbol_data & emit_sample;
       item_half   <= index[0];
-      item_even   <= (cadence == 3'd0);
+      item_even   <= (cadence == 3'd0) | fresh;
       rd_en       <= read;
       if (read) begin
         rd_buf  <= symbol_buf;
