@@ -89,8 +89,8 @@ than one period ahead, or whose buffer
 is not yet free
 SUBFRAME packet while a complete set is  the pending set becomes active at the
 pending                                  start of the next subframe (3.3)
-TWIDDLE packet whose half is not         no live symbol names the half (3.5)
-released
+beat after the header of a TWIDDLE       no live symbol names the half (3.5)
+packet whose half is not released
 TWIDDLE payload                          the precoder grants the table port,
                                          within 16 cycles
 any beat while the core domain is in     2 cycles after rst_core_n rises (7)
