@@ -280,10 +280,13 @@ clear stays inside the unit's region like every other clear of the side.
 The rest of the unit runs on the clk_core stage only. A reset of the sample
 domain alone leaves the sequence, the phasor and the cadence running. The
 words of the slots in which the write side is cleared are lost. After a
-clear the FIFO takes no word until one of an even slot (count 0), as at a
-first start, where the first word is that of slot 164. The read side
-therefore starts at the same point of the cadence as after a first start,
-and the restarted stream carries the sample due.
+clear the FIFO takes no word until one that the sequencer marks even. It
+marks the words of count-0 slots, and the first word after a core reset
+whatever its slot, which is the word of slot 164 unless a flush left the
+first transmission without words (section 8.4 of the interface document).
+A first start therefore begins with its first word. After a clear in
+mid-transmission the read side starts at the same point of the cadence as
+after a first start, and the restarted stream carries the sample due.
 
 A reset must be long enough that the read side clears before the write
 side, released from a core reset, samples ``read_ready`` again. The read
