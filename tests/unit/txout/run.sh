@@ -90,6 +90,19 @@ for offset in 3000 3003 3004; do
   run "flush_$offset" pass $basic +phase_ps=5000 +flush_symbol=6 +flush_offset=$offset
 done
 
+# Flush in or before the cycle of slot 163 of the first transmission, which
+# then sends nothing. The displaced strobe puts the first sample of the next
+# one on an odd or an even slot.
+first="$basic +phase_ps=16600 +flush_symbol=0"
+for delay in 1 2 3; do
+  run "flush_first_odd_$delay" pass $first +flush_offset=571 +restart_delay=$delay +restart_parity=odd
+done
+for delay in 0 4; do
+  run "flush_first_even_$delay" pass $first +flush_offset=571 +restart_delay=$delay +restart_parity=even
+done
+run flush_first_early pass $first +flush_offset=100 +restart_delay=2 +restart_parity=odd
+run flush_first_after_163 pass $first +flush_offset=572 +restart_delay=2
+
 # The checker must see a wrong word
 run corrupt_expectation fail $basic +corrupt=1
 

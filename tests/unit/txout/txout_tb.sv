@@ -24,6 +24,9 @@ module txout_tb;
   localparam int LATENCY_MIN = 6170;
   localparam int LATENCY_MAX = 6205;
 
+  // Up to three cycles more after a flush that left no words
+  localparam int FLUSH_LATE_MAX = 30;
+
   // Restart after rst_sample_n alone rises, clk_sample cycles
   localparam int RESUME_MIN = 15;
   localparam int RESUME_MAX = 21;
@@ -47,6 +50,8 @@ module txout_tb;
   int    start_delay;
   int    flush_symbol;
   int    flush_offset;
+  int    restart_delay;
+  string restart_parity;
   int    corrupt;
   int    sample_ps;
   int    expect_error;
@@ -320,6 +325,11 @@ module txout_tb;
         && cycle == flush_period + longint'(flush_offset)) begin
       flush       <= 1'b1;
       flush_cycle <= cycle;
+
+      // Strobe of the next transmission displaced
+      if (restart_delay != 0) begin
+        next_period <= next_period + longint'(restart_delay);
+      end
     end
   end
 
@@ -361,6 +371,7 @@ module txout_tb;
   bit     stopped = 0;
   bit     searching = 0;
   bit     zero_mode = 0;
+  bit     empty_start = 0;
   int     zero_count = 0;
   int     search_count = 0;
   logic [31:0] window [MATCH_LEN];
@@ -487,6 +498,17 @@ module txout_tb;
       if (!started) begin
         started    = 1;
         first_time = $time;
+
+        // A flush in or before the cycle of slot 163 leaves the first
+        // transmission without words, so the stream begins with the next one
+        if (flush_cycle >= 0 && first_slot_from(flush_cycle) < FIRST_SAMPLE_SLOT) begin
+          empty_start = 1;
+          if (restart_index < 0) begin
+            fail("fe_valid rose before the transmission after the flush");
+          end else begin
+            index = int'(starts[restart_index]);
+          end
+        end
       end else if (stopped) begin
         longint resume_ps;
         stopped   = 0;
@@ -503,7 +525,8 @@ module txout_tb;
           index        = int'(starts[restart_index]);
         end
       end
-      if (flush_cycle >= 0 && !zero_mode && index == last_slot_until(flush_cycle) - FIRST_SAMPLE_SLOT + 1) begin
+      if (flush_cycle >= 0 && !zero_mode && !empty_start
+          && index == last_slot_until(flush_cycle) - FIRST_SAMPLE_SLOT + 1) begin
         zero_mode  = 1;
         zero_count = 0;
       end
@@ -534,6 +557,7 @@ module txout_tb;
   initial begin
     int handle;
     int latency;
+    int first_slot;
 
     if (!$value$plusargs("dir=%s", dir)) dir = "build/unit_txout/vectors/basic";
     if (!$value$plusargs("reset=%s", reset_kind)) reset_kind = "none";
@@ -545,6 +569,8 @@ module txout_tb;
     if (!$value$plusargs("start_delay=%d", start_delay)) start_delay = 0;
     if (!$value$plusargs("flush_symbol=%d", flush_symbol)) flush_symbol = -2;
     if (!$value$plusargs("flush_offset=%d", flush_offset)) flush_offset = 3000;
+    if (!$value$plusargs("restart_delay=%d", restart_delay)) restart_delay = 0;
+    if (!$value$plusargs("restart_parity=%s", restart_parity)) restart_parity = "";
     if (!$value$plusargs("corrupt=%d", corrupt)) corrupt = 0;
     if (!$value$plusargs("expect_fifo_error=%d", expect_error)) expect_error = 0;
     if (reset_kind == "none") reset_symbol = -1;
@@ -593,7 +619,14 @@ module txout_tb;
     disable fork;
     repeat (200) @(posedge clk_sample);
 
-    latency = latency_of(first_time, start_cycle);
+    if (empty_start) begin
+      first_slot = first_slot_from(restart_cycle + 1) + FIRST_SAMPLE_SLOT;
+      latency    = latency_of(first_time, restart_cycle);
+      $display("flush before the first sample: origin %0d, flush %0d, restart %0d, first slot %0d",
+               origin_cycle, flush_cycle, restart_cycle, first_slot);
+    end else begin
+      latency = latency_of(first_time, start_cycle);
+    end
     $display("FIGURE first_sample_tenths %0d", latency);
     $display("FIGURE words_compared %0d", compared);
     $display("FIGURE writes %0d", writes);
@@ -602,8 +635,15 @@ module txout_tb;
         fail("err_fifo not set by a FIFO error");
       end
     end else begin
-      if (latency < LATENCY_MIN || latency > LATENCY_MAX) begin
+      if (latency < LATENCY_MIN || latency > LATENCY_MAX + (empty_start ? FLUSH_LATE_MAX : 0)) begin
         fail($sformatf("first sample %0d tenths of a cycle after tx_start", latency));
+      end
+      if (restart_parity != "") begin
+        if (!empty_start) begin
+          fail("the flush left words in the first transmission");
+        end else if ((first_slot % 2 == 1) != (restart_parity == "odd")) begin
+          fail($sformatf("first slot %0d after the flush is not %s", first_slot, restart_parity));
+        end
       end
       if (restart_time >= 0) begin
         latency = latency_of(restart_time, restart_cycle);
