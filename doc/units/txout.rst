@@ -344,15 +344,24 @@ reset core, sample, both            57     each reset in mid-traffic at the
                                            minimum length, 9 offsets across a
                                            pointer transfer at 2 phases, and
                                            one long reset each
+sample reset phase                  7      66 sample-domain resets a run,
+                                           released 1 ns apart, at each of
+                                           the seven cadence positions
 underrun, overrun                   2      sample clock 0.5% fast and slow,
                                            err_fifo must rise
 flush                               3      flush and restart, zero count
                                            checked against the slot rule
+flush before the first sample       7      flush in or before slot 163 of
+                                           the first transmission, next
+                                           first slot odd (4) or even (2),
+                                           and one flush a cycle after
 corrupt expectation                 1      one expected bit flipped, must fail
 =================================== ====== =====================================
 
-All 75 runs give the expected result. The first sample reaches fe_iq 617.0
+All 89 runs give the expected result. The first sample reaches fe_iq 617.0
 to 620.5 clk_core cycles after the edge that samples tx_start, over 32 phases.
+After a flush that leaves the first transmission empty it comes 617.0 to
+623.0 cycles after the start of the next transmission.
 
 A trial synthesis with Yosys (read_slang) and ABC on the slow-corner
 library (``tests/unit/txout/synth.sh``) gives about 8,150 cells, 1,317 of
