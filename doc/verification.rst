@@ -67,7 +67,13 @@ gives the whole stream. After a flush the stream goes on with zero words
 and the next transmission follows on the same write slots, so one expected
 stream spans all the transmissions of a core-reset epoch. Only the words
 whose slot depends on the exact flush cycle, within the four cycles that
-interface 4.4 allows, may be zero instead of the model's word.
+interface 4.4 allows, may be zero instead of the model's word. When a
+flush leaves the first transmission after a core reset without a sample,
+the next transmission starts the stream on the old write slots (interface
+8.4). The FIFO read side starts on its sixth word (interface 8.5), so the
+window of interface 8.3 is moved later by the cycles between the slot of
+that word and the slot that it would have on slots of its own, 0 to 3
+cycles.
 
 At a core reset the two samples after ``rst_core_n`` falls must still be
 correct, the third may be zero and the fourth must be. At a reset of the
@@ -109,7 +115,10 @@ minimum of interface 9.3, 130.2 ns.
      - DR9, DR6, DR10, review case 3
    * - strobe_flush
      - Strobes 1,000 cycles early, 1,000 cycles late, doubled and missing,
-       each ending a transmission, then a new start.
+       each ending a transmission, then a new start. After a core reset, a
+       displaced strobe flushes the first transmission before its first
+       sample, and the next transmission begins in an odd write slot. A
+       second core reset repeats this with an even slot.
      - DR9
    * - data_errors
      - Short, long, late and incomplete data symbols, an extra data packet, a

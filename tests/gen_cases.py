@@ -893,8 +893,58 @@ def flush_check(case, cause):
     case.flags(cause + FLUSH_DELAY + 2, 1 << 2)
 
 
+def restart_window(origin, strobe):
+    """First slot of a transmission that starts on the slots of an earlier
+    one that a flush left empty, and the window of its word 0 after its
+    strobe. The FIFO read side starts on the sixth word, so the window of
+    interface 8.3 moves with the cycle of that word."""
+    first_slot = first_slot_after(origin, tx_origin(strobe)) + SLOT_FIRST
+    late = slot_cycle(origin, first_slot + 5) - slot_cycle(tx_origin(strobe), SLOT_FIRST + 5)
+    assert 0 <= late <= 3
+    return first_slot, (FIRST_WINDOW[0] + late, FIRST_WINDOW[1] + late)
+
+
+def empty_flush(case, rng, opening, packets, slack, cfg, half, odd):
+    """After a core reset, the first transmission with the set opening and
+    its first data packets, flushed by a displaced strobe slack cycles
+    before the last cycle that leaves it without a sample. Then the next
+    transmission with the set cfg, its first sample in an odd or an even
+    slot."""
+    first = 600
+    origin = tx_origin(first)
+    cause = slot_cycle(origin, SLOT_FIRST - 1) - FLUSH_DELAY - slack
+    assert origin + 1 < cause
+
+    flushed = Epoch(case, first_strobe=first)
+    tables = [{"half": 1 - half, "n_prb": opening["n_prb"]}] if opening["pusch_en"] else []
+    flushed.add(opening, symbol_data(rng, opening, packets, ["qpsk"]), tables, policy="eager")
+    flushed.run_model()
+    flushed.strobes()
+    flushed.place()
+    case.strobe(cause)
+
+    strobe = cause + 2000
+    while (first_slot_after(origin, tx_origin(strobe)) % 2 == 1) != odd:
+        strobe += 1
+    restart = Epoch(case, first_strobe=strobe, offer=cause + 50)
+    count = len(data_symbols(cfg))
+    restart.add(cfg, symbol_data(rng, cfg, count, ["qpsk", "random"]), [{"half": half, "n_prb": cfg["n_prb"]}],
+                policy="eager")
+    restart.run_model()
+    restart.strobes()
+    restart.place()
+    case.stop()
+
+    first_slot, window = restart_window(origin, strobe)
+    assert first_slot % 2 == int(odd)
+    case.allow(0, (1 << 2) | restart.result["err_flags"])
+    flush_check(case, cause)
+    return restart, window
+
+
 def run_strobe_flush():
-    case = Case("strobe_flush", "strobes 1,000 cycles early and late, doubled and missing")
+    case = Case("strobe_flush", "strobes 1,000 cycles early and late, doubled and missing, "
+                                "and flushes ahead of the first sample")
     rng = np.random.default_rng(404)
     case.phase_ps = 1860
     expected = 0
@@ -944,7 +994,7 @@ def run_strobe_flush():
     last.add(cfg, symbol_data(rng, cfg, 12, ["qpsk"]), [{"half": 0, "n_prb": 3}], policy="eager")
     last.add(None)
     last.run_model()
-    last.strobes()
+    last.strobes(keep=1)
     last.place()
     case.stop()
     epochs.append(last)
@@ -953,13 +1003,52 @@ def run_strobe_flush():
     for number, cause in enumerate(causes):
         chain.flush(epochs[number], 1, cause, epochs[number + 1])
     end_words = chain.base + (SUBFRAME_SAMPLES * 6) // 14
-    chain.segment(limit_words=end_words)
 
     case.allow(0, expected)
     flush_check(case, causes[0])
     end = output_end(last, 0, 6)
     case.flags(end, expected)
-    finish(case, end + 10)
+
+    # A core reset, then two first transmissions after a core reset that a
+    # flush leaves without a sample. The next transmission starts in an odd
+    # write slot, and after one more core reset in an even one.
+    timeline = Timeline(case)
+    cycle, offset, assert_ps = timeline.place(end + 10, 3, rng)
+    cut = case.reset(RESET_CORE, RESET_MIN_PS, offset, CORE_RESET_TAIL, cycle=cycle)
+    timeline.release(assert_ps + RESET_MIN_PS)
+    limit = int((cycle - epochs[0].first_strobe - FIRST_WINDOW[0]) / SAMPLE_CORE_RATIO) + 64
+    assert end_words < limit <= len(chain.words)
+    chain.segment(limit_words=limit, cut=cut)
+
+    srs_only = base_config(pusch_en=0, srs_en=1, b_srs=1, m_srs=[48, 16, 8, 4], n_b=[3, 2, 2], n_rrc=5,
+                           level_srs=1, cell_id=122, subframe=5)
+    trials = [
+        (base_config(n_prb=4, prb_start0=17, prb_start1=62, level_data=0, level_dmrs=0, cell_id=120,
+                     subframe=2), 3, 0,
+         base_config(n_prb=12, prb_start0=40, prb_start1=9, level_data=0, level_dmrs=0, cell_id=121,
+                     subframe=3), True),
+        (srs_only, 0, 140,
+         base_config(n_prb=5, prb_start0=88, prb_start1=2, level_data=0, level_dmrs=0, cell_id=123,
+                     subframe=6), False),
+    ]
+    words = sum(PREFIX[:4]) + 4 * 2048
+    for number, (opening, packets, slack, cfg, odd) in enumerate(trials):
+        case.section(number + 1)
+        restart, window = empty_flush(case, rng, opening, packets, slack, cfg, 1 - number % 2, odd)
+        flags = (1 << 2) | restart.result["err_flags"]
+        strobe = restart.first_strobe
+        end = strobe + int(window[1] + words * SAMPLE_CORE_RATIO) + 200
+        case.flags(end, flags)
+        if number + 1 < len(trials):
+            cycle, offset, assert_ps = timeline.place(end + 10, 5, rng)
+            cut = case.reset(RESET_CORE, RESET_MIN_PS, offset, CORE_RESET_TAIL, cycle=cycle)
+            timeline.release(assert_ps + RESET_MIN_PS)
+            limit = int((cycle - strobe - window[0]) / SAMPLE_CORE_RATIO) + 64
+            case.segment(restart.strobe_events[0], restart.result["fe_iq"][:limit], window, cut=cut)
+        else:
+            case.segment(restart.strobe_events[0], restart.result["fe_iq"][:words], window)
+            case.end(end + 10)
+            case.watchdog = timeline.epoch_edge + end + 20000
     return case
 
 
