@@ -104,9 +104,7 @@
       "+test=twiddle_pause",
       "+test=reset_core",
       "+test=reset_sample",
-      "+test=reset_both",
-      "+test=sample_reset_phase",
-      "+test=twiddle_overrun"
+      "+test=reset_both"
     ]
   },
   "spec": "doc/spec.rst",

@@ -141,7 +141,15 @@ minimum of interface 9.3, 130.2 ns.
        1,152-point DFTs. Each copy must take one or two cycles longer to
        cross the stream than the idle one, and exactly one in the last pass,
        which reads no twiddle. A set for subframe 12 must raise err_flags[1],
-       which nothing else in the run sets.
+       which nothing else in the first start sets. Two more starts follow,
+       each after a core reset, with full data symbols in their own periods
+       and tables of the unused half that pause a DFT past the end of its
+       period. At 1,152 points, twelve gapless tables of 768 to 1,152 points
+       follow each other from cycle 1,801 of period 7. At 1,200 points, one
+       table starts at cycle 1,301 of period 2, and each payload word follows
+       20 idle cycles. err_flags[0] must rise at the end of that period, the
+       symbol of the late DFT must be sent as zeros and every later symbol
+       must be exact.
      - DR3
    * - reset_core
      - rst_core_n alone in each cycle of the seven-cycle clock pattern
@@ -152,34 +160,22 @@ minimum of interface 9.3, 130.2 ns.
      - DR7, DR8, review cases 1 and 5
    * - reset_sample
      - rst_sample_n alone in each cycle of the clock pattern during one
-       transmission.
+       transmission, which both resets together then end. In a second
+       transmission, of 100-PRB PUSCH, rst_sample_n alone is released 66
+       times in 1 ns steps over two clk_sample periods, so the releases meet
+       each of the seven positions of the write-slot cadence. The first
+       release is 185 ps after the clk_core edge of an even slot. At the
+       first sample clk_sample rises 1,830 ps after a clk_core edge, a phase
+       at which the FIFO read side would start one clk_sample edge late if
+       writes resumed on an odd slot (section 7 of the output unit's
+       document). Every word after each restart is checked on the timing of
+       the first start.
      - DR8, review case 1
    * - reset_both
      - Both resets together in each cycle of the clock pattern between data
        packets, released together, with rst_sample_n later and with
        rst_sample_n earlier. The last start is as in reset_core.
      - DR8, review case 1
-   * - sample_reset_phase
-     - rst_sample_n alone, released 66 times during one transmission of
-       100-PRB PUSCH, in 1 ns steps over two clk_sample periods, so the
-       releases meet each of the seven positions of the write-slot cadence.
-       The first release is 185 ps after the clk_core edge of an even slot.
-       At the first sample clk_sample rises 2,407 ps after a clk_core edge,
-       a phase at which the FIFO read side would start one clk_sample edge
-       late if writes resumed on an odd slot (section 7 of the output unit's
-       document). Every word after each restart is checked on the timing of
-       the first start.
-     - DR8
-   * - twiddle_overrun
-     - Two starts, separated by a core reset, with full data symbols in
-       their own periods and tables of the unused half that pause a DFT past
-       the end of its period. At 1,152 points, twelve gapless tables of 768
-       to 1,152 points follow each other from cycle 1,801 of period 7. At
-       1,200 points, one table starts at cycle 1,301 of period 2, and each
-       payload word follows 20 idle cycles. err_flags[0] must rise at the
-       end of that period, the symbol of the late DFT must be sent as zeros
-       and every later symbol must be exact.
-     - DR3
 
 3.1 Reset runs
 --------------
@@ -231,7 +227,7 @@ stepping B runs them on the patched copy that ``make stepping-b-src`` makes.
    * - Run
      - Content
    * - stepping_b_*
-     - The thirteen runs of section 3, with the expected words taken from the
+     - The eleven runs of section 3, with the expected words taken from the
        model's stepping B.
    * - stepping_b_direct
      - Pass outputs between a quarter and a half of full scale, so that the

@@ -2,7 +2,7 @@ Stepping B bench runs: the stepping A suite with stepping B's expected words, an
 
 --- a/design.json
 +++ b/design.json
-@@ -94,19 +94,20 @@
+@@ -94,17 +94,18 @@
      ],
      "seconds": 40,
      "plusargs": [
@@ -16,9 +16,7 @@ Stepping B bench runs: the stepping A suite with stepping B's expected words, an
 -      "+test=twiddle_pause",
 -      "+test=reset_core",
 -      "+test=reset_sample",
--      "+test=reset_both",
--      "+test=sample_reset_phase",
--      "+test=twiddle_overrun"
+-      "+test=reset_both"
 +      "+test=stepping_b_workload",
 +      "+test=stepping_b_sizes",
 +      "+test=stepping_b_strobe_shift",
@@ -30,8 +28,6 @@ Stepping B bench runs: the stepping A suite with stepping B's expected words, an
 +      "+test=stepping_b_reset_core",
 +      "+test=stepping_b_reset_sample",
 +      "+test=stepping_b_reset_both",
-+      "+test=stepping_b_sample_reset_phase",
-+      "+test=stepping_b_twiddle_overrun",
 +      "+test=stepping_b_direct"
      ]
    },

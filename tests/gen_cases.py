@@ -180,6 +180,9 @@ class Case:
             handle.index = len(self.events)
             self.events.extend(entries)
         else:
+            # Events left behind a core reset would be read in the next epoch
+            assert not (domains & RESET_CORE) or all(item[0] <= cycle for item in self.pending), \
+                f"{self.name}: event after the core reset at cycle {cycle}"
             self.pending.append((int(cycle), len(self.pending), entries, handle))
         if domains & RESET_CORE:
             self._flush()
@@ -1203,9 +1206,11 @@ def run_pending():
 
 
 def run_twiddle_pause():
-    case = Case("twiddle_pause", "table writes while idle and in DFT passes, grant timing, a rejected set")
+    case = Case("twiddle_pause", "table writes while idle and in DFT passes, grant timing, a rejected set, "
+                                 "DFTs paused past their period")
     rng = np.random.default_rng(909)
     case.phase_ps = 3870
+    timeline = Timeline(case)
     epoch = Epoch(case, first_strobe=1200)
     cfg0 = base_config(n_prb=96, level_data=7, level_dmrs=1, cell_id=17, subframe=3)
 
@@ -1235,14 +1240,22 @@ def run_twiddle_pause():
     epoch.place()
     case.stop()
 
-    transmission(case, epoch, limit_words=sum(PREFIX[:7]) + 7 * 2048)
     expected = epoch.flags()
     case.allow(0, expected)
     case.flags(rejected_at - 10, 0)
     case.flags(rejected_at + 100, 1 << 1)
     last = output_end(epoch, 0, 7)
     case.flags(last, expected)
-    finish(case, last + 10)
+
+    # A core reset in the empty subframe, when every packet has gone across,
+    # ends the first start
+    cycle, offset, assert_ps = timeline.place(epoch.start(1, 0), 0, rng)
+    handle = case.reset(RESET_CORE, RESET_MIN_PS, offset, CORE_RESET_TAIL, cycle=cycle)
+    timeline.release(assert_ps + RESET_MIN_PS)
+    limit = int((cycle - 1200 - FIRST_WINDOW[0]) / SAMPLE_CORE_RATIO) + 64
+    assert limit > sum(PREFIX[:7]) + 7 * 2048
+    transmission(case, epoch, limit_words=limit, cut=handle)
+    overrun_starts(case, timeline)
     return case
 
 
@@ -1260,15 +1273,14 @@ def overrun_epoch(case, rng, first_strobe, cfg, tables, overrun):
     return epoch
 
 
-def run_twiddle_overrun():
-    case = Case("twiddle_overrun", "DFTs paused past their period by gapless and by gapped table writes")
+def overrun_starts(case, timeline):
+    """Two starts, each after a core reset, in which table writes pause a DFT
+    past the end of its period."""
     rng = np.random.default_rng(1010)
-    case.phase_ps = 4190
-    timeline = Timeline(case)
 
     # Twelve gapless tables of half 1, back to back from cycle 1,801 of
     # period 7, pause the DFT of symbol 6 for about 2,850 cycles
-    case.section(0)
+    case.section(1)
     sizes = [1080, 768, 1152, 1152, 864, 864, 864, 1080, 864, 768, 768, 960]
     tables = [{"half": 1, "n_prb": size // 12, "after": (0, 6)} for size in sizes]
     tables[0]["offer"] = period_start(389, 0, 7) + 1801
@@ -1289,7 +1301,7 @@ def run_twiddle_overrun():
     # One table of half 1 from cycle 1,301 of period 2, each payload word 20
     # idle cycles after the one before, pauses the DFT of symbol 1 for 6,300
     # cycles and ends before period 3
-    case.section(1)
+    case.section(2)
     table = {"half": 1, "n_prb": 100, "after": (0, 2), "offer": period_start(401, 0, 2) + 1301,
              "spacing": 20}
     cfg = base_config(n_prb=100, level_data=5, level_dmrs=1, cell_id=78, subframe=5, seq_hop=1)
@@ -1304,7 +1316,6 @@ def run_twiddle_overrun():
     case.flags(end, expected)
     case.end(end)
     case.watchdog = timeline.epoch_edge + end + 20000
-    return case
 
 
 # -----------------------------------------------------------------------------
@@ -1379,13 +1390,13 @@ def trial_epoch(case, rng, number, first_strobe, n_prb, with_bad_packet, junk, l
     return epoch
 
 
-def between_packets(epoch, cycle, beats):
-    """The given cycle, or a later one, at which the source of subframe 0 is
+def between_packets(epoch, cycle, beats, subframe=0):
+    """The given cycle, or a later one, at which the source of a subframe is
     between data packets, so that a reset there leaves no packet to finish."""
-    lead = epoch.hints[0]["lead"]
+    lead = epoch.hints[subframe]["lead"]
     for symbol in DATA_SYMBOLS:
-        first = epoch.start(0, symbol) + lead - 16
-        last = epoch.start(0, symbol) + lead + beats + 100
+        first = epoch.start(subframe, symbol) + lead - 16
+        last = epoch.start(subframe, symbol) + lead + beats + 100
         if first <= cycle <= last:
             cycle = last + 1
     return cycle
@@ -1493,7 +1504,8 @@ def run_resets(name, domains, phase_ps, seed):
 
 
 def sample_resets(case, rng, timeline):
-    """rst_sample_n alone seven times across one transmission."""
+    """rst_sample_n alone seven times across one transmission, then both
+    resets and a second start with releases in 1 ns steps."""
     epoch = Epoch(case, first_strobe=400)
     configs = small_subframes(rng, 2, 4, n_prb=6, cell_id=321)
     for index, cfg in enumerate(configs):
@@ -1501,7 +1513,7 @@ def sample_resets(case, rng, timeline):
         epoch.add(cfg, symbol_data(rng, cfg, 12, ["qpsk", "random"]), twiddles)
     epoch.add(None)
     epoch.run_model()
-    epoch.strobes()
+    epoch.strobes(keep=2)
     epoch.place()
     case.stop()
 
@@ -1511,26 +1523,41 @@ def sample_resets(case, rng, timeline):
         cycle, offset, _ = timeline.place(cycle + int(rng.integers(5000, 11000)), phase, rng)
         resets.append(case.reset(RESET_SAMPLE, RESET_MIN_PS, offset, NO_TAIL, cycle=cycle))
     words_end = int((cycle - 400 - FIRST_WINDOW[1]) / SAMPLE_CORE_RATIO) + 8000
-    first = transmission(case, epoch, limit_words=words_end, cut=resets[0])
-    for number, handle in enumerate(resets):
-        cut = resets[number + 1] if number + 1 < len(resets) else None
-        case.segment(epoch.strobe_events[0], None, FIRST_WINDOW, fresh=False, cut=cut, share=first,
-                     inherit=True, rise=(handle, SAMPLE_RESTART[0], SAMPLE_RESTART[1]))
     case.allow(0, 0)
     end = 400 + int(FIRST_WINDOW[1]) + int(words_end * SAMPLE_CORE_RATIO) + 200
     case.flags(end - 10, 0)
-    finish(case, end)
+
+    # Both resets between data packets end the first start. Trigger phase 0
+    # starts the next epoch at an edge count of 1 mod 7, which the release
+    # steps need.
+    target = between_packets(epoch, end, 12 * configs[1]["n_prb"], subframe=1)
+    cycle, offset, assert_ps = timeline.place(target, 0, rng)
+    closing = case.reset(RESET_BOTH, RESET_MIN_PS, offset, NO_TAIL, cycle=cycle)
+    timeline.release(assert_ps + RESET_MIN_PS)
+    last_words = int((cycle - 400 - FIRST_WINDOW[0]) / SAMPLE_CORE_RATIO) + 64
+
+    first = transmission(case, epoch, limit_words=words_end, cut=resets[0])
+    for number, handle in enumerate(resets):
+        rise = (handle, SAMPLE_RESTART[0], SAMPLE_RESTART[1])
+        if number + 1 < len(resets):
+            case.segment(epoch.strobe_events[0], None, FIRST_WINDOW, fresh=False, cut=resets[number + 1],
+                         share=first, inherit=True, rise=rise)
+        else:
+            case.segment(epoch.strobe_events[0], epoch.result["fe_iq"][:last_words], FIRST_WINDOW,
+                         fresh=False, cut=closing, inherit=True, rise=rise)
+    release_steps(case, timeline)
     return case
 
 
-def run_sample_reset_phase():
-    case = Case("sample_reset_phase", "rst_sample_n alone at the minimum length, released in 1 ns "
-                                      "steps over two clk_sample periods")
+def release_steps(case, timeline):
+    """rst_sample_n alone, released in 1 ns steps over two clk_sample periods."""
+    case.section(1)
     rng = np.random.default_rng(1111)
 
-    # With the strobe in cycle 401, the first sample leaves 2,407 ps after
-    # the clk_core edge of cycle 24,093
-    case.phase_ps = 30307
+    # The epoch starts at an edge count of 1 mod 7, so that with the strobe
+    # in cycle 401 the first sample leaves 1,830 ps after the clk_core edge
+    # of cycle 24,093
+    assert (timeline.epoch_edge + 24093) % 7 == 0
     first = 401
     epoch = Epoch(case, first_strobe=first)
     cfg = base_config(n_prb=100, shorten=1, level_data=5, level_dmrs=1, cell_id=33, subframe=7)
@@ -1560,8 +1587,8 @@ def run_sample_reset_phase():
     case.allow(0, 0)
     end = first + int(FIRST_WINDOW[1]) + int(words_end * SAMPLE_CORE_RATIO) + 200
     case.flags(end - 10, 0)
-    finish(case, end)
-    return case
+    case.end(end)
+    case.watchdog = timeline.epoch_edge + end + 20000
 
 
 # -----------------------------------------------------------------------------
@@ -1693,8 +1720,6 @@ RUNS = {
     "reset_core": lambda: run_resets("reset_core", RESET_CORE, 2210, 801),
     "reset_sample": lambda: run_resets("reset_sample", RESET_SAMPLE, 6480, 802),
     "reset_both": lambda: run_resets("reset_both", RESET_BOTH, 8120, 803),
-    "sample_reset_phase": run_sample_reset_phase,
-    "twiddle_overrun": run_twiddle_overrun,
 }
 
 # Runs of one stepping only
