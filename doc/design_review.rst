@@ -45,7 +45,7 @@ The findings of the first review are listed in the following table.
        running DFT until 6,600, and the next symbol missed its period.
      - high
      - A write to a released half takes the table port and pauses the DFT.
-     - Bench run sizes (the 1,152 table at cycle 1,200 of a period, during a DFT and ahead of a full symbol); bench run twiddle_overrun (table writes that pause a DFT past its period end, which is aborted and sent as zeros); precoder unit bench with 300-cycle pauses; scheduler unit tests dft_deadline and twiddle_overrun.
+     - Bench run sizes (the 1,152 table at cycle 1,200 of a period, during a DFT and ahead of a full symbol); bench run twiddle_pause (in its later starts, table writes that pause a DFT past its period end, which is aborted and sent as zeros); precoder unit bench with 300-cycle pauses; scheduler unit tests dft_deadline and twiddle_overrun.
    * - DR4
      - Counting txout periods from the strobe put symbol 0 into a 7,672-cycle
        period, so the FIFO gained or lost 16 samples.
@@ -74,7 +74,7 @@ The findings of the first review are listed in the following table.
        of the core cycle.
      - high
      - Each FIFO side is reset through its own synchronizer; minimum reset length.
-     - Bench runs reset_core, reset_sample and reset_both (each reset at 130.2 ns in every cycle of the clock pattern) and sample_reset_phase (66 releases in 1 ns steps over every position of the write cadence, each restart checked word by word); txout unit bench, sample_reset_phase_0 to _6 among its runs; signoff crossings.
+     - Bench runs reset_core, reset_sample and reset_both (each reset at 130.2 ns in every cycle of the clock pattern), reset_sample also with 66 releases in 1 ns steps over every position of the write cadence, each restart checked word by word; txout unit bench, sample_reset_phase_0 to _6 among its runs; signoff crossings.
    * - DR9
      - A strobe 56 cycles early cut 16 samples of symbol 10; beyond 272 cycles
        the IFFT was cut with no flag.
