@@ -260,24 +260,26 @@ test=stepping_b_workload in stepping B's.
 
 The mutation check and coverage run with lock, design and bench in
 ``make function``, which ``make ci`` includes. The results on the RTL of
-4b0bd75 (``signoff run signoff/ulmod.toml --only
-lock,design,bench,mutants,coverage``) are given in the following table.
+9a47b5c (``signoff run signoff/ulmod.toml --only
+lock,design,bench,mutants,coverage``, in CI's run of that commit) are given
+in the following table.
 
 =============================== ============================== ========
 Measure                         Result                         Minimum
 =============================== ============================== ========
 mutants caught, all modules     29 of 30 (96.7%)               85%
-mutants caught, control logic   17 of 20 (85.0%)               70%
-line coverage                   96.02% (2,602 of 2,710)        90%
-branch coverage                 92.80% (1,301 of 1,402)        90%
+mutants caught, control logic   18 of 20 (90.0%)               70%
+line coverage                   96.02% (2,607 of 2,715)        90%
+branch coverage                 92.81% (1,304 of 1,405)        90%
 =============================== ============================== ========
 
-Two more mutants of the whole draw were proved to change no output. The
-four survivors below stay listed as misses, and neither the design nor the
-draw is changed to remove them.
+Two more mutants of the draw were proved to change no output, one of them
+control mutant 106 (``rtl/precoder/ulmod_precoder_twiddle.sv``, the clear
+stuck at 0 as the condition that holds ``base_quadrant_q``), and one was set
+aside by the check. The three survivors below stay listed as misses, and
+neither the design nor the draw is changed to remove them.
 
-* Mutant 17 (all modules; 18 in the draw before 1451fb6, whose reset stage
-  changed the numbering), ``rtl/ulmod.sv``, ``~core_top_rst_n`` inverted in
+* Mutant 17 (all modules), ``rtl/ulmod.sv``, ``~core_top_rst_n`` inverted in
   the enable of the precoder clock gate. The gate stays open, and an idle
   precoder leaves reset one cycle later. Neither is seen at the ports. The
   stepping B probe checks this enable, but it runs on stepping B's sources
@@ -296,13 +298,6 @@ draw is changed to remove them.
   before the pass runs, and every use is gated by the running flag or
   ``map_rd_en``. The ports do not show it from a zero or an all-ones start,
   nor after the resets inside the mapping pass (section 3.1).
-* Mutant 106 (control), ``rtl/precoder/ulmod_precoder_twiddle.sv``, the
-  clear (flush or abort) stuck at 0 as the condition that holds
-  ``base_quadrant_q``. In a clear cycle the register then takes the
-  begin_pass branch, which sets it to zero, or keeps its value, since run
-  is low. Every DFT that follows begins with begin_pass, which sets it to
-  zero before it is read, so no input shows the change. This was found by
-  reading the RTL; the check's proof did not settle it in its time.
 
 6. Limits of the testbench
 ==========================
