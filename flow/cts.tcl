@@ -228,10 +228,22 @@ set buffer_count 0
 
 # Put a buffer at a point between a load pin and whatever drives it, and
 # return the buffer's input iterm
+# A pin moved or a cell swapped by odb leaves the estimator's parasitics
+# stale, and insert_buffer then stops with EST-0104. The flag asks for an
+# estimate before the next insertion.
+set ::parasitics_stale 0
+proc fresh_parasitics {} {
+  if {$::parasitics_stale} {
+    estimate_parasitics -placement
+    set ::parasitics_stale 0
+  }
+}
+
 proc buffer_before {iterm point {master ""} {kind trunk}} {
   if {$master eq ""} {
     set master $::trunk_buffer
   }
+  fresh_parasitics
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   incr ::buffer_count
   insert_buffer -buffer_cell $master -load_pins [iterm_pin $iterm] \
@@ -1364,6 +1376,7 @@ for {set round 0} {$round < 5} {incr round} {
       if {$net ne [$pin getNet] && $arrival < $input - 20e-12} {
         $pin disconnect
         $pin connect $net
+        set ::parasitics_stale 1
         incr retapped
         incr changes
       } else {
@@ -1410,15 +1423,18 @@ foreach net [clock_tree_nets] {
   puts [format "Clock pin slew: %s drives register clock pins at %.3f ns" [$inst getName] [worst_slew $registers]]
   if {[is_gate $inst] && [lsearch -exact $unit_gates $inst] < 0} {
     split_gate $inst
+    set ::parasitics_stale 1
   } elseif {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
     continue
   } elseif {$size < 16} {
     $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
+    set ::parasitics_stale 1
   } else {
     # A strong tree buffer that the tree builder left driving registers
     # directly: its registers get two leaves of their own
     foreach group [bisect [placed_members $registers] [expr {([llength $registers] + 1) / 2}]] {
       lassign [centroid $group] x y
+      fresh_parasitics
       insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -load_pins [lmap member $group {iterm_pin [lindex $member 2]}] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name clkbuf_level_$leafed -net_name clknet_level_$leafed
