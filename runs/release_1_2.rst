@@ -34,38 +34,70 @@ from the period advance and a started DFT that has not reported done
 (626387d). It also comes when the DFT ends in that cycle, where it changes
 nothing, since done looks at the block's flush alone.
 
-Both mends were carried by a new layout of stepping A from the sources, with
-stepping B's metal change built again on it, so no ECO script or patch was
-written for them.
+The FIFO mend broke one case that release 1.1 handled. A flush in or before
+slot 163 of the first transmission after a core reset leaves that
+transmission without words, so the first word written is that of the next
+transmission, in slot 164 + j, which is odd for about half of all strobe
+times. The FIFO's rule assumed that the first word after a core reset is
+that of slot 164, and it dropped an odd one, so the stream began with
+sample 1. A flag in the sequencer, set by the core reset and cleared by the
+first slot item that carries a word, now marks the items even while it is
+set (b596789). A flag in the FIFO itself would not do, since it cannot tell
+a first start from a clear in mid-transmission by the sample domain.
+
+The three mends were carried by a new layout of stepping A from the
+sources, with stepping B's metal change built again on it, so no ECO script
+or patch was written for them.
 
 2. Runs before and after
 ========================
 
-Each fault has a run in the top-level testbench, for stepping A and as a
-``stepping_b_`` copy (3b07c80), and cases in the unit benches. The results,
-with Verilator 5.046 and sign-off's build flags, are given in the following
-table.
+Each fault is covered in the top-level testbench, for stepping A and in
+the ``stepping_b_`` copy, and in the unit benches. The trials of the runs
+sample_reset_phase and twiddle_overrun (3b07c80) were moved into
+reset_sample and twiddle_pause as later sections, and strobe_flush gained
+two trials of the early flush (485a44f, 237e532), so stepping A's bench has
+11 runs and stepping B's 12. Each merged run keeps its earlier trials with
+their stimulus and expected words. The results, with Verilator 5.046 and
+sign-off's build flags (``signoff run ... --only lock,design,bench``), are
+given in the following table.
 
-=============================  ==========================================  ==========
-Run                            RTL of 8024ec6                              Mended RTL
-=============================  ==========================================  ==========
-sample_reset_phase (A, B)      FAIL, restart 1, word 270: fe_iq ebcf128f,  PASS
-                               expected e67c074e (B: eb9d12cc, e6570764)
-twiddle_overrun (A, B)         FAIL, "precoder: start while busy" in       PASS
-                               cycle 61,882 (gapped case alone: 23,478)
-txout unit sample_reset_phase  FAIL, _3: 34 of 66 restarts one sample      PASS
-_0 to _6                       late
-txout unit reset_sample_long   FAIL, word 17505 where 17506 is due         PASS
-sched unit dft_deadline,       FAIL, 5 checks each (pre_abort forced low   PASS
-twiddle_overrun                in a scratch copy)
-=============================  ==========================================  ==========
+=============================  ======================================  ==========
+Run                            RTL before the mend                     RTL of
+                                                                       9a47b5c
+=============================  ======================================  ==========
+reset_sample (A, B)            8024ec6: FAIL in section 1 (release     PASS
+                               steps), restart 1, word 270: fe_iq
+                               ebcf128f, expected e67c074e (B:
+                               eb9d12cc, e6570764)
+twiddle_pause (A, B)           8024ec6: FAIL in section 1 (gapless     PASS
+                               overrun), "precoder: start while busy"
+                               about cycle 61,882
+strobe_flush (A, B)            5bb5b5d: FAIL, segment 1 word 0: fe_iq  PASS
+                               1435d6d6, expected 1baedd05, which is
+                               sample 1 (B: 144fd6dd, 1bc5dd13)
+txout unit flush_first_odd_1   5bb5b5d: FAIL, word 2192: 4fcec491,     PASS
+to _3, flush_first_early       expected 843920f0 (sample 1 for 0)
+txout unit flush_first_even_0  5bb5b5d: PASS                           PASS
+and _4, flush_first_after_163
+txout unit sample_reset_phase  8024ec6: FAIL, _3: 34 of 66 restarts    PASS
+_0 to _6                       one sample late
+txout unit reset_sample_long   8024ec6: FAIL, word 17505 where 17506   PASS
+                               is due
+sched unit dft_deadline,       FAIL, 5 checks each (pre_abort forced   PASS
+twiddle_overrun                low in a scratch copy)
+=============================  ======================================  ==========
 
-Released one by one, 33 of the 66 resets of sample_reset_phase fail on the
-old RTL, and none on the mended one, whose restarts come 15.00 to 16.97
-clk_sample cycles after the release. With assertions off, the old RTL sends
-data symbol 7 (gapless case) and symbol 2 (gapped case) wrong from their
-first words. The four-lane IFFT, set in a scratch copy, fails and passes
-the same way.
+On the RTL of 9a47b5c every run of both benches passes (stepping A 11 of
+11, stepping B 12 of 12). In CI's run of that commit the txout unit bench
+gave 89 runs with 0 unexpected and the scheduler unit bench 122 of 122
+checks. Over a sweep of
+64 unit runs (4 clock phases, 8 start delays and 2 flush offsets), the
+RTL of 5bb5b5d failed all 24 with an odd first slot and passed the 40 with
+an even one, and 9a47b5c passed all 64. With the early flush, the first
+sample of the strobe_flush trials comes 23,695.2 clk_core cycles after the
+new strobe (odd first slot) and 23,694.2 (even), inside the windows of
+interface 8.3 and 8.4.
 
 3. Release run
 ==============
