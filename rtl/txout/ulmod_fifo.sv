@@ -103,9 +103,9 @@ module ulmod_fifo #(
   assign rd_ptr_seen = from_gray(rd_gray_held);
   assign full        = (wr_ptr[ADDR_BITS] != rd_ptr_seen[ADDR_BITS])
                      & (wr_ptr[ADDR_BITS-1:0] == rd_ptr_seen[ADDR_BITS-1:0]);
-  // After a clear the first word taken is one of an even slot, as the first
-  // word of a transmission is, so that the read side's start threshold is
-  // met at the same point of the slot cadence as at a first start
+  // After a clear the first word taken is one that the sequencer marks (at
+  // the cadence count of the first word after the core reset), so that the
+  // read side's start threshold is met at the same point of that cadence
   assign accept      = wr_en & ~write_clear & (aligned | wr_even);
   assign write       = accept & ~full;
   assign overrun     = accept & full;
