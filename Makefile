@@ -93,37 +93,48 @@ ci: lint units function $(FLOW_BUILD)/placed.odb flow-gates early check-floorpla
 
 # Both revisions from the sources: stepping A to GDS, the sign-off command
 # and the project's own checks on it, then stepping B's metal change on
-# stepping A's database, its sign-off and the GDS XOR below Metal1. Stepping
-# B is built while stepping A's sign-off runs, and its sign-off starts as
-# soon as it is built, beside stepping A's. The project's checks follow
-# stepping A's sign-off, whose parasitics they read. Each writes a log under
-# build/ that is printed when it ends. Every step runs even when an earlier
-# one fails, and the target fails if any does.
+# stepping A's database, its sign-off and the GDS XOR below Metal1.
+#
+# The two sign-offs run one after the other, each with every core of the
+# machine. The rtl check matches registers that synthesis removed or merged
+# in a search with a fixed time budget of its own, and that time includes
+# the waits of its solver runs for a free core. Within a whole run every
+# other check draws on the same cores, so the search needs them all; beside
+# a second sign-off, or with seven cores, it ran out of time and left
+# registers without a partner, which the check then reported as different
+# from the RTL. Stepping B's build runs beside stepping A's sign-off, since
+# it uses none of the sign-off's cores, and the project's checks, which read
+# stepping A's parasitics, run while stepping B is built. Each step writes a
+# log under build/ that is printed when it ends. Every step runs even when
+# an earlier one fails, and the target fails if any does.
 SIGNOFF_OUT   := $(BUILD)/signoff/ulmod
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= $(shell nproc)
 
 signoff: final $(FLOW_BUILD)/reports/place.json
 	FEED_DB=$(FINAL_DIR)/ulmod.odb FEED_OUT=$(FINAL_DIR)/ulmod.power.toml \
 	  openroad -no_init -no_splash -exit scripts/feed_points.tcl
 	@status=0; rm -f $(BUILD)/signoff_ulmod.rc $(BUILD)/signoff_checks.rc; \
 	$(MAKE) --no-print-directory stepping-b stepping-b-synth > $(BUILD)/signoff_stepping_b_build.log 2>&1 & build_b=$$!; \
-	{ $(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_ulmod.log 2>&1; \
-	  echo $$? > $(BUILD)/signoff_ulmod.rc; \
-	  $(MAKE) --no-print-directory -k checks \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_ulmod.log 2>&1; \
+	echo $$? > $(BUILD)/signoff_ulmod.rc; \
+	cat $(BUILD)/signoff_ulmod.log; \
+	{ $(MAKE) --no-print-directory -k checks \
 	    CLOCK_SPEF_SLOW=$(abspath $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef) \
 	    CLOCK_SPEF_FAST=$(abspath $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef) \
 	    > $(BUILD)/signoff_checks.log 2>&1; \
-	  echo $$? > $(BUILD)/signoff_checks.rc; } & signoff_a=$$!; \
-	if wait $$build_b; then \
+	  echo $$? > $(BUILD)/signoff_checks.rc; } & checks=$$!; \
+	if wait $$build_b; then built_b=1; else built_b=0; fi; \
+	wait $$checks; \
+	cat $(BUILD)/signoff_checks.log; \
+	if [ $$built_b = 1 ]; then \
 	  tail -n 5 $(BUILD)/signoff_stepping_b_build.log; \
-	  $(SIGNOFF) run signoff/ulmod_b.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	  $(SIGNOFF) run signoff/ulmod_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory stepping-b-xor || status=1; \
 	else \
 	  tail -n 30 $(BUILD)/signoff_stepping_b_build.log; \
 	  echo "signoff: stepping B was not built"; status=1; \
 	fi; \
-	wait $$signoff_a; \
-	cat $(BUILD)/signoff_ulmod.log $(BUILD)/signoff_checks.log; \
 	for step in ulmod checks; do \
 	  if [ "$$(cat $(BUILD)/signoff_$$step.rc 2>/dev/null)" != 0 ]; then \
 	    echo "signoff: $$step did not pass"; status=1; \
