@@ -80,3 +80,13 @@ same command on two threads. It took 23 minutes, ran every rule to Ant.i
 without an error, and wrote a report with no marked gate, so no ratio is
 over 200 and none needs repair. The GDS of 830ccd6, which differs from it in
 one resized buffer and 12 nets, gave the same empty report in 21 minutes.
+
+5. Release 1.2 (cfa2fb8)
+========================
+
+The strict deck was run with the same command on two threads on stepping
+A's final GDS of cfa2fb8's release run (runs/release_1_2.rst section 3.5),
+from 18:53 to 19:07. It ran every rule to Ant.i with exit status 0, and
+its report lists the categories of Ant.a to Ant.i with no marked gate.
+Stepping B's GDS was not run through it; its layers below Metal1 equal
+stepping A's and 47 of its nets were rerouted.

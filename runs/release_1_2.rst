@@ -362,6 +362,104 @@ SIGNOFF PASS ulmod_b, 29 checks passed (lock, rebuilt, levels, faults and
 record not applicable), and ``make stepping-b-xor`` compared 10 layers
 below Metal1 with 0 differences.
 
+3.5 cfa2fb8
+-----------
+
+cfa2fb8 holds every RTL mend of section 1, e4675d2's handler in stepping
+B's metal change, the FIFO comment of 885eb1a and a new order of the
+sign-offs in make signoff. It was cloned into /var/tmp/rel22/p/q/ulm, with
+build/ linked to the new, empty folder /var/cache/ulmod-rel22, and
+``make -j2 signoff SIGNOFF_FLAGS=--record`` ran from 15:02 to 17:28
+(2 hours 26 minutes), exit status 0. The stages are given in the following
+table.
+
+==========================  ============  ==========================================
+Stage                       Ended         Result
+==========================  ============  ==========================================
+Synthesis                   15:03         63,096 cells, byte-identical to CI's
+Placement                   15:11         -0.001 ns, 0 trial-route overflow
+Clock trees                 15:19         +0.267 ns, hold +0.090 ns, 78,181 cells
+Global route                15:31         0 overflow, -0.509 ns
+Detailed route              15:59         0 violations, -0.129 ns, hold +0.010 ns
+Routed-layout ECO           16:08         one round: +0.072 ns, hold +0.064 ns,
+                                          clock input pin slew 0.220 ns (slow)
+Fill, final, GDS            16:12         78,602 cells, 68.02%
+Stepping A sign-off         16:12-16:50   SIGNOFF PASS, 29 checks passed
+Project checks, B build     16:50         all passed; stepping B built
+Stepping B sign-off, XOR    16:51-17:28   SIGNOFF PASS, 29 checks passed;
+                                          XOR 0 differences on 10 layers
+==========================  ============  ==========================================
+
+Every stage's figures equal those of c1d7c01's run (section 3.4), and the
+layout picture of this run is byte-identical to that of c1d7c01
+(layout_cfa2fb8.png). The sign-off figures are given in the following
+table.
+
+==============================  ==========================  ==========================
+Figure                          ulmod (stepping A)          ulmod_b (stepping B)
+==============================  ==========================  ==========================
+Verdict                         SIGNOFF PASS, 29 passed     SIGNOFF PASS, 29 passed
+Setup, func, slow               +0.071636 ns                +0.071637 ns
+Hold, worst                     +0.038384 ns (shift, fast)  +0.038384 ns
+Register clock pin slew         121.77 ps (limit 150)       121.77 ps
+Workload power                  67.41 mW                    67.32 mW (its own workload
+                                                            run)
+Static IR drop                  0.978 mV (0.082%)           0.978 mV (0.082%)
+rtl                             7 of 7 items, 1,183 s; 86   7 of 7 items, 1,374 s; 91
+                                of 24,326 points on random  of 7,512 registers on
+                                cycles                      random cycles
+gatesim                         22 of 22                    24 of 24
+Synthesized cells               63,096                      63,141
+Metal change                    none                        0 cells added, removed,
+                                                            resized or moved; 47 nets
+                                                            rerouted
+==============================  ==========================  ==========================
+
+The project's checks on stepping A's layout passed: four-state reset
+simulation, scan shift through all 16 chains, clock insertion and skew
+(clk_core 2.577 ns and 0.522 ns, clk_sample 1.470 ns and 0.269 ns, slow
+corner), spare cells (3.26%, 52.7 um) and TopMetal2 (0 shapes).
+signoff/pending is empty. The lock check is not applicable in the clone,
+which has no lock beside it.
+
+3.6 Why the rtl check failed within c1d7c01's run
+-------------------------------------------------
+
+The rtl check pairs the final netlist's registers with the RTL's by name.
+The registers that synthesis removed as constant or merged with an equal
+one, and the pairs that its random patterns show to differ, go to a search
+for constants and classes of equal registers. That search stops after a
+fixed 30 minutes of wall time, whatever patience says, and drops its
+guesses when it stops; the registers that it had to match are then left
+without a partner, and every register that reads them differs from the
+RTL. Its ABC runs each take one of the run's cores, and wait for one while
+the other checks of the run hold them all (the drc runs, gatesim's gate-
+level runs, power's workload run, lvs). The wait counts in the 30 minutes.
+
+The evidence:
+
+* In c1d7c01's whole run (7 cores) the check read the RTL at 20:16 and
+  wrote its optimised reading at 21:14, 58 minutes later: two searches of
+  30 minutes, one for each round of guesses, each ending without its
+  guesses. It reported 47 RTL and 6 netlist registers without a partner
+  and 1,352 registers different.
+* Run alone on the synthesized netlist of cfa2fb8 (4 cores), the
+  search made about ten ABC runs between 15:02:55 and 15:03:18, and the
+  check passed in 230 s.
+* In cfa2fb8's run, where each sign-off ran alone with the machine's 15
+  cores, stepping A's search made its ABC runs from 16:25:31 to 16:29:30,
+  15 minutes after the RTL was read. Stepping B's first ABC run waited
+  for a core from 17:02:27 to 17:07:27, beside 11 of gatesim's gate-level
+  runs and 4 drc runs, and its search ended at 17:11:31, 18 minutes after
+  its reading. Both checks passed.
+
+The times are those of the ABC log's changes in the check's folder, read
+every 0.3 s while the runs went on. The mend (cfa2fb8) is in the way make
+signoff runs its steps: the two sign-offs no longer run side by side, and
+each has every core. The search's margin in cfa2fb8's run was 12 minutes
+of 30 at stepping B; a slower machine, or a bench whose gate-level runs
+grow, can take it away (section 5).
+
 4. Layout of round 2, signed off by hand
 ========================================
 
@@ -403,11 +501,9 @@ stepping B's metal change had not finished either.
 5. Still open
 =============
 
-* One make signoff of a single commit from an empty build, to the end, for
-  both revisions: the run of c1d7c01 signed off stepping A, and stepping B
-  was built and signed off on that database from e4675d2 (section 3.4).
+* The rtl check's search has about 12 minutes of margin in its 30 at
+  stepping B with 15 cores (section 3.6). Synthesis that keeps the
+  registers which it now removes as constant or merges would leave the
+  search less to do; that was not tried.
 * The global-route repair can string buffers in series on a setup path
   (21 sg13g2_buf_1 on 32e65dd's worst path); the ECO does not remove them.
-* The strict antenna deck was not run on release 1.2's GDS.
-* The rtl check failed within the whole sign-off run of stepping A and
-  passed when run alone on the same build. The difference was not traced.

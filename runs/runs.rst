@@ -289,3 +289,13 @@ run that decided something is in this folder.
      - clean (sign-off drc)
      - 1.194 final
      - release_1_2.rst section 3.4; 67.41 mW; layout_c1d7c01.png
+   * - release_1_2_cfa2fb8
+     - cfa2fb8 (make signoff from a fresh clone with an empty build, never advanced)
+     - GDS and sign-off of both steppings: SIGNOFF PASS for ulmod and ulmod_b (29 checks each), project checks passed, GDS XOR 0 differences on 10 layers
+     - +0.072 (sign-off)
+     - 0 (sign-off)
+     - +0.038 fast, shift mode (sign-off)
+     - 0
+     - clean (sign-off drc)
+     - 1.194 final
+     - release_1_2.rst sections 3.5 and 3.6; 67.41 mW (B 67.32 mW); layout_cfa2fb8.png

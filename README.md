@@ -9,7 +9,7 @@ and sends a continuous 30.72 MHz I/Q stream to the transmit front end. It is
 built flat in IHP SG13G2 at 107.52 MHz, with seven SRAM macros, in two
 revisions: stepping A, and stepping B, a metal-only change of stepping A.
 
-![routed layout of c1d7c01, release 1.2 candidate](runs/layout_c1d7c01.png)
+![routed layout of release 1.2, cfa2fb8](runs/layout_cfa2fb8.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the integration notes for the
@@ -21,46 +21,47 @@ its own chapter in doc/units/. The design review is
 ## Targets and results
 
 The targets of the specification are given with the figures of release
-1.1 and of release 1.0. Release 1.1 is commit 8024ec6: one `make signoff`
-from a fresh clone of it, never advanced, built and signed off both
-revisions (runs/power_1_1.rst section 11). Release 1.0 is commit fb63a46
+1.2 and of release 1.1. Release 1.2 is commit cfa2fb8: one `make signoff`
+from a fresh clone of it, with an empty build, built and signed off both
+revisions (runs/release_1_2.rst section 3.5). Release 1.1 is commit
+8024ec6 (runs/power_1_1.rst section 11), and release 1.0 is commit fb63a46
 (runs/release_1_0.rst).
 
-| Target | Specification | Release 1.1 | Release 1.0 | Run |
+| Target | Specification | Release 1.2 | Release 1.1 | Run |
 |---|---|---|---|---|
 | Throughput | 3.5 core cycles per output sample at most | 3.5 | 3.5 | sign-off bench, workload run |
-| Core clock, slow corner setup | 9.30 ns | met, WNS +0.012 ns | met, +0.187 ns | sign-off slack |
-| Hold, every mode and corner | no miss | met, worst +0.043 ns (fast) | met, +0.044 ns | sign-off slack |
+| Core clock, slow corner setup | 9.30 ns | met, WNS +0.072 ns | met, +0.012 ns | sign-off slack |
+| Hold, every mode and corner | no miss | met, worst +0.038 ns (shift, fast) | met, +0.043 ns | sign-off slack |
 | Recovery and removal | no miss | met | met | sign-off slack |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | met | sign-off electrical |
-| Global route | no overflow before detailed routing | 0 | 0, on the router's first pass | flow 5_1_grt |
-| Cells | about 33,000 | 63,074 synthesized, 78,690 placed | 73,743 and 87,075 | sign-off size; runs/lanes.rst |
-| Starting utilization | 53% | 48.75% of the frozen core with the register gates | 52.86% at freeze | flow floorplan; runs/freeze.rst |
+| Slew, capacitance, fanout | Liberty and SDC limits | met; register clock pins 121.77 ps (limit 150) | met | sign-off electrical, clocks |
+| Global route | no overflow before detailed routing | 0 | 0 | flow 5_1_grt |
+| Cells | about 33,000 | 63,096 synthesized, 78,602 final | 63,074 and 78,690 | sign-off size; runs/lanes.rst |
+| Starting utilization | 53% | 48.75% of the frozen core with the register gates | the same | flow floorplan; runs/freeze.rst |
 | Outline | fixed at RTL freeze | 2313.60 x 1542.24 um, 3.568 mm2 | the same | sign-off goals |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
-| Coverage | 90% lines and branches | 95.6% lines, 92.1% branches | the same | sign-off coverage |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | clk_core 2.630 ns max, skew 0.521 ns; clk_sample 1.417 ns, 0.203 ns | 2.515 and 0.398 ns; 1.385 and 0.089 ns | project clock check, slow corner, with the SRAM clock pins |
-| Spare cells | 3% of cell area, 60 um reach | 3.26%, 52.7 um | 3.33%, 51.1 um | project spare check |
-| Workload power | 70.0 mW at most (from release 1.1) | 67.73 mW; stepping B 67.64 mW on its own workload run | 93.52 mW | sign-off power; runs/power_1_1.rst |
-| Static IR drop | 3% per rail | 0.077% (0.925 mV) | 0.113% (1.354 mV) | sign-off ir |
+| Coverage | 90% lines and branches | 96.0% lines, 92.8% branches | 95.6% and 92.1% | sign-off coverage |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | clk_core 2.577 ns max, skew 0.522 ns; clk_sample 1.470 ns, 0.269 ns | 2.630 and 0.521 ns; 1.417 and 0.203 ns | project clock check, slow corner, with the SRAM clock pins |
+| Spare cells | 3% of cell area, 60 um reach | 3.26%, 52.7 um | 3.26%, 52.7 um | project spare check |
+| Workload power | 70.0 mW at most (from release 1.1) | 67.41 mW; stepping B 67.32 mW on its own workload run | 67.73 and 67.64 mW | sign-off power |
+| Static IR drop | 3% per rail | 0.082% (0.978 mV) | 0.077% (0.925 mV) | sign-off ir |
 | Routing, DRC and LVS | clean | clean | clean | sign-off routing, drc, lvs |
-| RTL equivalence | every register shown equal | 7 of 7 items; 83 of 24,284 compare points by 20,000 random cycles | 7 of 7; 89 of 24,284 | sign-off rtl |
+| RTL equivalence | every register shown equal | 7 of 7 items; 86 of 24,326 compare points by 20,000 random cycles | 7 of 7; 83 of 24,284 | sign-off rtl |
 | Clock-domain crossings | every crossing of a listed scheme | 8 of 8 items | 8 of 8 | sign-off crossings |
-| Antenna, strict deck | ratio at most 220 | no gate marked | six gate shapes in u_twiddle at 223.6 to 234.9 | project strict deck; runs/release_1_0.rst section 6 |
+| Antenna, strict deck | ratio at most 220 | no gate marked (stepping A) | no gate marked | project strict deck; runs/antenna_strict.rst section 5 |
 | Stepping B, layers below Metal1 | unchanged | XOR empty on 10 layers | the same | make stepping-b-xor |
 
 ## Status
 
-Release 1.2 is not reached. It mends four faults of release 1.1's RTL,
+Release 1.2 is commit cfa2fb8. It mends four faults of release 1.1's RTL,
 shared by both steppings, and lays the design out again from the sources:
 
 - After a reset of the sample domain alone the stream could restart one
   clk_sample edge off its timing. After a clear, the output FIFO takes no
-  word until one that the sequencer marks even (24f4e11): the first word
-  after a core reset, whatever its slot (b596789), and from then on the
-  words of slots at that word's cadence count (ac1c556). A transmission
-  that begins in an odd write slot after a flush that left the first one
-  empty so keeps its first sample and its restarts.
+  word until one that the sequencer marks: the first word after a core
+  reset, whatever its slot, and from then on the words of slots at that
+  word's cadence count (24f4e11, b596789, ac1c556). A transmission that
+  begins in an odd write slot after a flush that left the first one empty
+  so keeps its first sample and its restarts.
 - A DFT that TWIDDLE writes held past the end of its period ran on into the
   next one, and the next symbols could go out wrong. The scheduler now
   aborts it at the period end, and its symbol is sent as zeros (4b0bd75,
@@ -70,27 +71,40 @@ The top-level bench holds the new trials as later sections of reset_sample,
 twiddle_pause and strobe_flush, for both steppings, so stepping A has 11
 runs and stepping B 12. Each of these runs fails on the RTL that it was
 written against (8024ec6, 5bb5b5d, 8cedf03) and passes on release 1.2
-(runs/release_1_2.rst section 2). signoff/pending is empty. The mends were
-carried by the new layout, so no ECO script or metal patch was written for
-them.
+(runs/release_1_2.rst section 2). The mends were carried by the new
+layout, so no ECO script or metal patch was written for them.
 
-The make signoff run of c1d7c01 from a fresh clone with an empty build
-(runs/release_1_2.rst section 3.4) took stepping A to GDS in 2 hours 32
-minutes, with setup +0.072 ns and hold +0.064 ns after one ECO round.
-Stepping A's sign-off gave SIGNOFF FAIL with 28 checks passed: slack (setup
-+0.0716 ns, hold +0.0384 ns), clocks (worst register clock pin slew
-121.77 ps), equiv, gatesim, lvs, drc, power (67.41 mW) and ir passed, and
-the rtl check failed, finding 1,352 of 7,461 registers different and 47
-without a partner. The same check, run alone on the same build afterwards,
-passed 7 of 7 items, and the cause of the difference was not traced, so
-stepping A is not signed off. Stepping B's metal change stopped on that
-run's netlist, whose synthesis split one range detector's pair gate;
-e4675d2 handles that form, and stepping B was then built from e4675d2 on
-the run's stepping A database and signed off apart: SIGNOFF PASS, 29 checks passed, and the GDS XOR below Metal1 found 0 differences on 10 layers. That is
-not one make signoff from an empty build. The two faults of the layout of
-32e65dd (one setup endpoint at -0.020 ns, three clock pins at 173.85 ps
-against 150) were mended in the flow by c1d7c01 and do not recur. The
-figures in the table are release 1.1's. CI passed on c1d7c01 (1,437 s).
+One `make -j2 signoff SIGNOFF_FLAGS=--record` from a fresh clone of
+cfa2fb8 in /var/tmp/rel22/p/q/ulm, with build/ linked to the new, empty
+folder /var/cache/ulmod-rel22, built both revisions from the sources in 2
+hours 26 minutes (stepping A's GDS after 1 hour 10) and exited with status
+0 (runs/release_1_2.rst section 3.5):
+
+- ulmod (stepping A): SIGNOFF PASS, 29 checks passed; setup +0.0716 ns,
+  hold +0.0384 ns, workload power 67.41 mW, static drop 0.978 mV (0.082%).
+- ulmod_b (stepping B): SIGNOFF PASS, 29 checks passed; no cell added,
+  removed, resized or moved, 47 nets rerouted; workload power 67.32 mW on
+  its own workload run.
+- The project's checks on stepping A's layout passed (four-state reset
+  simulation, scan shift through all 16 chains, clock insertion and skew,
+  spare cells, TopMetal2), and the GDS XOR below Metal1 found 0 differences
+  on 10 layers. signoff/pending is empty.
+
+Within the run of c1d7c01, which ran the two sign-offs side by side on 7
+cores, stepping A's rtl check failed and the same check passed alone. The
+cause: the check matches the registers that synthesis removed or merged in
+a search with a fixed 30-minute budget, and its solver runs waited for
+cores that the run's other checks held, so the search ran out and the
+check reported registers as different. make signoff now runs the two
+sign-offs one after the other with every core (cfa2fb8); in the release
+run the searches ended 15 and 18 minutes after the RTL was read
+(runs/release_1_2.rst section 3.6). CI passed on cfa2fb8 (810 s).
+
+Still open: the rtl check's search keeps about 12 minutes of its 30 as
+margin on this machine; the global-route repair can string buffers in
+series on a setup path; design review C35, C37 and C38; mutant survivors
+17, 93 and 95, listed as misses in the verification plan; global route's
+.odb differs in its bytes between runs with the same figures.
 
 ### Release 1.1
 
@@ -248,7 +262,8 @@ at 78892e4 (1,011 s, beside a sign-off flow's placement), 22 minutes at
 8024ec6 (660 s, beside release 1.1's synthesis and placement), 29 minutes
 at 9a47b5c (beside a release run's synthesis and placement) and 24 minutes
 at c1d7c01 (1,437 s, beside release 1.2's synthesis and placement and an
-ECO trial of 4 threads), against its aim of 20 minutes.
+ECO trial of 4 threads) and 14 minutes at cfa2fb8 (810 s, beside release
+1.2's placement and routing), against its aim of 20 minutes.
 
 `make signoff` builds both revisions from the sources and judges them. For
 stepping A it runs the flow to GDS (synthesis, floorplan, placement with
@@ -263,9 +278,16 @@ signal nets that a router marker names in up to four rounds), synthesizes the
 patched RTL, runs `signoff run signoff/ulmod_b.toml`, and XORs the two GDS
 files on every layer below Metal1. Stepping B is rebuilt when the
 content of stepping A's final database or DEF changes. Every step runs even when an earlier one
-fails, and the target fails if any does. Stepping B is built while
-stepping A's sign-off runs, its sign-off starts as soon as it is built, and
-the project's checks follow stepping A's sign-off. On this machine, in the release run of release 1.1,
+fails, and the target fails if any does. The two sign-offs run one after
+the other, each with every core of the machine (`SIGNOFF_JOBS`, by default
+`nproc`): the rtl check matches the registers that synthesis removed or
+merged in a search with a fixed time budget, which counts the waits of its
+solver runs for a core that the other checks of the run hold. Stepping B
+is built beside stepping A's sign-off, since it uses none of the sign-off's
+cores, and the project's checks run while it is built. In release 1.2's run (cfa2fb8, 15 cores) synthesis to stepping A's GDS
+took 1 hour 10 minutes, stepping A's sign-off 38 minutes with stepping B
+built beside it, and stepping B's sign-off and the XOR 37 minutes. On the
+earlier machine, in the release run of release 1.1,
 synthesis to stepping A's GDS took 1 hour 52 minutes with the back end on
 12 threads, stepping A's sign-off 41 minutes and stepping B's build 21
 minutes (beside it), and stepping B's sign-off 41 minutes, 3 hours 15
